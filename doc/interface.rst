@@ -363,7 +363,8 @@ address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
    0x060   RD_STATE     RO    0        [1:0] state, [2] confirm pending, [3] PDU position known,
                                        [4] pdu_stale
    0x064   RD_TCP_SEQ   RO    0        expected TCP sequence number of the next segment
-   0x068   RD_RSEQ_LO   RO    0        record sequence number, or count from the candidate in TRACK
+   0x068   RD_RSEQ_LO   RO    0        record sequence number; in TRACK the count from the candidate,
+                                       plus RSEQ once a confirm is pending
    0x06C   RD_RSEQ_HI   RO    0        bits [63:32] of the above
    0x070   RD_CAND_SEQ  RO    0        candidate's TCP sequence number
    ======= ============ ===== ======== =============================================================
@@ -417,6 +418,8 @@ before the CMD write.
 
 With segments of 64 bytes or more on any mix of connections, records of at
 least 24 bytes (seven bytes of content) and ``m_axis_tready`` high, the
-engine accepts on average at least 16 bytes every 5 cycles. With an empty
+engine accepts on average at least 16 bytes every 5 cycles. The one
+exception is an unbroken run of 38-byte records (16 bytes of content),
+whose four GHASH folds take 12 cycles, or 5.05 cycles per 16 bytes. With an empty
 engine and ``m_axis_tready`` high, the beats that an ingress beat produces
 leave within 32 cycles of its acceptance.

@@ -1,0 +1,171 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the Mullan-RXE plan
+.. ============================================================================
+
+=============================
+Mullan-RXE design review
+=============================
+
+1 Plan review
+=============
+
+The plan was reviewed from the requirements alone, before design work, by
+working concrete cases through it and recomputing its budgets. The findings
+below are listed with the failing case, its severity, the fix that the plan
+and the specification now carry, and the test or run that covers it. Test
+names are those of the testbench (``+test=NAME``), the protocol models and the
+records in ``runs/``.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two 64-byte segments of one connection arrive back to back. The second
+       reads its context 12 to 19 cycles before the first writes back, so it
+       sees the old expected sequence number and drops into resync.
+     - serious
+     - Each unit forwards its own state to a following segment of the same
+       connection. Waiting for the write-back would cost 27 cycles a segment.
+     - ``model/context.m``, ``+test=workload`` (alternating connections),
+       ``+test=commands`` (one connection back to back)
+   * - 2
+     - A 72-byte CapsuleCmd fills one record. Its TLS 1.3 type byte 0x17 is
+       parsed as the next PDU's type, and a KeyUpdate record is passed on as
+       data while later records use a key the block does not hold.
+     - serious
+     - The record's last ciphertext byte is hashed, decrypted, stripped and
+       checked to be 23. Any other type, padding included, flags the record
+       and sends the connection to TRACK.
+     - ``+test=types``
+   * - 3
+     - Connections A and B alternate and record R's tag runs from A1 into A2.
+       R's last data beat has left and A2 carries only R+1's data, so R's
+       status is lost or reported as R+1's.
+     - serious
+     - Egress sends a status-only beat in the order of the segment that holds
+       the tag's last byte. Holding R's last beat instead would block B1.
+     - ``+test=split``
+   * - 4
+     - A connection streams back to back, so one of its segments is always in
+       flight. A confirm written between two write-backs is overwritten, and
+       waiting for an empty pipeline never ends.
+     - serious
+     - Key, subkey and IV are never written back. A write to any other field
+       holds the connection's next segment at ingress until its segments in
+       flight have written back, then writes.
+     - ``+test=commands``, ``model/context.m``
+   * - 5
+     - Without the header block as additional data and the lengths block,
+       every tag fails. With them a record needs n + 2 folds, and records
+       under 7 bytes of content hash slower than 5 cycles per 16 bytes.
+     - minor
+     - Header block first, lengths block last. F stays 3, because such short
+       records are alerts and key updates, which leave the fast path.
+     - ``+test=small``
+   * - 6
+     - A core reset with ``s_axil_rvalid`` high froze the slave while the
+       master kept clocking, and the reset-set divider phase left about 70 ps
+       for an output path in half of the cases.
+     - serious
+     - ``ctl_clk`` is gated by the new input ``ctl_phase``, so it has the
+       master's phase and no reset stops it. Ready outputs are low during a
+       core reset and a caught request gets SLVERR.
+     - ``+test=resets``, phase check in every run
+   * - 7
+     - After a lost segment and a confirmed record, the PDU unit counts on
+       from its old offset and parses data as a common header with a PLEN of
+       about 2.6 GB.
+     - serious
+     - The confirm also gives the TCP sequence number of the next PDU header.
+       Until it is reached, beats carry an unknown PDU position.
+     - ``+test=resync``, ``model/resync.m``
+   * - 8
+     - One AES round (entry mux, 18-level S-box, MixColumns, AddRoundKey,
+       round-10 bypass) needs about 1,225 ps at SS in LVT and about 980 ps in
+       SLVT, against 969.7 ps.
+     - serious
+     - Two register stages a round unit, cut after the GF(2^4) inversion. The
+       ring has 2N slots, the rate stays 10/N, and the first beat reaches
+       egress in 28 cycles, within the cap of 32.
+     - placed timing at SS (``runs/``)
+   * - 9
+     - With full-load dynamic power near 12 mW and idle clock power near
+       0.85 mW, idle is 13% with no SLVT but 22% with 35% SLVT, and quarter
+       load reaches 42%.
+     - serious
+     - The idle ratio sets the SLVT share. Synthesis maps to LVT, repair uses
+       SLVT only where needed, slack is recovered to RVT, and SRAM clocks are
+       gated.
+     - synthesis idle estimate, the three power runs (``runs/``)
+   * - 10
+     - The kit's Liberty charges every macro clock edge, about 2.9 mW a macro
+       with the clock running. On top of the specification's figures the
+       macro row carries about 49 mW, and its drop reaches about 2.6%.
+     - serious
+     - Each SRAM wrapper gates the macro clock with ``ce_in``. The
+       specification's figures stay as the added power.
+     - full-load run per-instance power, full-load IR map (``runs/``)
+
+2 Interface review
+==================
+
+A second review worked five cases through the interface once it was written.
+The rules that settle them are part of "Mullan-RXE interface" and are entered
+below in the same way.
+
+.. list-table:: Cases of the interface review
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - ``ctl_clk`` rises in the opposite phase to the master's clock, so
+       every AXI4-Lite output changes half a master cycle early.
+     - serious
+     - ``ctl_phase`` is high in the ``clk`` cycle that begins at each rising
+       edge of the master's clock, so the gate passes the master's next edge.
+     - ``+test=resets``, check in every run that AXI4-Lite outputs change
+       only at master edges
+   * - 12
+     - A connection held until firmware confirms blocks all traffic behind
+       it, and a confirm that arrives after more records have passed starts
+       decryption at the wrong record.
+     - serious
+     - Segments in SEARCH and TRACK pass raw. In TRACK the engine counts the
+       headers from the candidate, CONFIRM applies the record sequence plus
+       the count at the next header, and a passed PDU position is rejected.
+     - ``+test=resync``, ``model/resync.m``
+   * - 13
+     - A KeyUpdate is recognised only at its type byte, after later segments
+       of the connection have entered the pipeline and are decrypted with the
+       old key.
+     - serious
+     - Every later byte of the connection still in the pipeline leaves raw,
+       the connection enters TRACK with the next header as candidate, and the
+       record-end beat reports tag status 3.
+     - ``+test=types``, ``model/resync.m``
+   * - 14
+     - A core reset cuts a segment, and its remainder is processed with a
+       context whose write-backs were lost.
+     - serious
+     - After ``rst_n`` the core marks all 256 connections OFF before
+       ``s_axis_tready`` rises, so the remainder leaves raw.
+     - ``+test=resets``
+   * - 15
+     - A CMD write that waits for traffic stalls the AXI4-Lite port, and with
+       ``m_axis_tready`` low the master hangs.
+     - serious
+     - CMD is answered at once and completion is STATUS.busy falling. A held
+       command waits in the core while the AXI4-Lite port stays free.
+     - ``+test=commands``, ``model/context.m``

@@ -1,0 +1,822 @@
+.. ============================================================================
+.. specification.rst
+.. Mullan-RXE block specification
+.. ============================================================================
+
+=============================
+Mullan-RXE specification
+=============================
+
+1 Design
+========
+
+Mullan-RXE is the receive engine of one 25G lane of a storage NIC. It takes
+TCP payload from the TCP offload engine, decrypts TLS 1.3 records with
+AES-128-GCM, checks each record's tag, delineates the NVMe/TCP PDUs in the
+plaintext, checks their header and data digests (CRC32C) and hands the
+plaintext to the NVMe DMA engine with the PDU type, PDU offset, digest status
+and tag status beside each beat. The state of 256 connections is kept in ten
+single-port SRAM macros. Firmware loads keys, sets up connections and confirms
+resynchronisation through a 32-bit AXI4-Lite port.
+
+The block runs at 1.03125 GHz (969.697 ps), the lane rate of 25.78125 Gb/s
+divided by 25, in ASAP7 with the kit's ``fakeram_256x128`` and
+``fakeram_256x64`` macros. It contains about 50,000 instances and is hardened
+flat as the level ``mullan_rxe``. The chip holds eight copies, one per lane of
+its 200 GbE port, so the block is signed off once and placed eight times.
+
+What is seen at the ports and registers is given in "Mullan-RXE interface".
+This specification gives the structure behind it, its budgets and the rules
+that settle the cases where requests meet.
+
+2 Units
+=======
+
+A segment enters on the west edge. The record tracker splits it into record
+headers, ciphertext, the inner content type byte and tags, and its ciphertext
+waits in a FIFO while the keystream ring computes the counter blocks. The
+decrypt stage XORs ciphertext with keystream, the GHASH unit hashes the header
+and the ciphertext, and the PDU unit parses and checks the plaintext before the
+egress stage on the east edge. Each unit reads the contexts that it owns when
+a segment reaches it and writes them back when the segment leaves it.
+
+The units are listed below in data-flow order. Each module is in a file of
+its own, and all but the top carry the prefix ``mrx_``.
+
+.. table:: Units and modules
+
+   ================= ========================================== ====================================================
+   unit              modules                                    function
+   ================= ========================================== ====================================================
+   top               ``mullan_rxe``                             ports, unit instances, SRAM wrappers
+   clocks and resets ``mrx_clkrst``                             ctl_clk gate, reset synchronisers, test-mode overrides
+   ingress           ``mrx_ingress``                            skid buffer, segment boundaries, gap check,
+                                                                ciphertext FIFO
+   context           ``mrx_context``                            macro port arbitration, forwarding, in-flight table,
+                                                                control accesses
+   record tracker    ``mrx_record``                             header parse, byte classes, nonce and counter,
+                                                                keystream requests, J0
+   resync            ``mrx_resync``                             header search, candidate queue, confirm
+   keystream ring    ``mrx_aes_ring``, ``mrx_aes_round``,       ROUND_UNITS round units with on-the-fly key
+                     ``mrx_sbox``                               expansion
+   GHASH             ``mrx_ghash``, ``mrx_clmul``               128 x W carryless multiply folded over F cycles,
+                                                                tag compute and compare
+   decrypt           ``mrx_decrypt``                            XOR, staging of the cut block, stripping of headers,
+                                                                tags and the type byte
+   PDU               ``mrx_pdu``, ``mrx_crc32c``                common header parse, PDU offset and type, HDGST and
+                                                                DDGST
+   egress            ``mrx_egress``                             beat splitting, sidebands, status-only beats,
+                                                                output register
+   control           ``mrx_axil``, ``mrx_ctl_bridge``           AXI4-Lite slave and registers, request transfer to
+                                                                the core clock
+   wrappers          ``mrx_sram_256x128``, ``mrx_sram_256x64``, macros, ICG cells, synchronisers, flop FIFOs
+                     ``mrx_clock_gate``, ``mrx_reset_sync``,
+                     ``mrx_fifo``
+   ================= ========================================== ====================================================
+
+A round unit performs one AES-128 round in two cycles: sixteen composite-field
+S-boxes, ShiftRows as wiring, MixColumns (bypassed in round 10), AddRoundKey
+and one key-expansion step with four more S-boxes. The register cut lies inside
+the S-boxes after the GF(2^4) inversion, because a whole round is about 23
+gate levels, about 1.2 ns at SS in LVT, against the period of 969.7 ps. Every
+ring slot carries its block's state, round key, round number and tag, so
+blocks of different connections mix freely. The round, the key expansion and
+the S-box follow "An innovative lightweight cryptography system for
+Internet-of-Things ULP applications" (section 3.2) and the compact AES-128
+paper in the ASM Science Journal, volume 21(2) (section IV.B).
+
+GHASH multiplies ``X = Y xor C`` by the connection's subkey H in F cycles with
+a 128 x W partial product, W = ceil(128 / F), and accumulates in a one-cycle
+loop. A record takes n + 2 folds: the five header bytes as additional data
+first, its n ciphertext blocks, and the lengths block last. The tag is E(K, J0)
+XOR the hash, and E(K, J0) is computed by the ring in the segment that holds
+the record's last ciphertext byte.
+
+3 Pipeline and latency
+======================
+
+The first beat of a segment passes the stages below. Cycles are counted from
+the edge at which ``s_axis_tready`` and ``s_axis_tvalid`` accept the beat, and
+the figures hold without contention (a free ring slot, no hold at ingress and
+``m_axis_tready`` high).
+
+.. table:: Latency from ingress to egress
+
+   ================================== ====== ============
+   stage                              cycles in cycle
+   ================================== ====== ============
+   ingress register                   1      1
+   record parse and context address   1      2
+   macro read                         2      3 to 4
+   counter block and ring entry       1      5
+   ring, ten rounds of two cycles     20     6 to 25
+   XOR with ciphertext                1      26
+   PDU parse and digest               1      27
+   egress register                    1      28
+   ================================== ====== ============
+
+The stages add up to 28 cycles. The budget is held at 29 so that timing
+closure may add one pipeline register, which leaves 3 cycles to the limit of
+32 cycles ("Mullan-RXE interface", section 8). A third register stage in the
+round unit would add 10 cycles and is not possible.
+
+4 Throughput and sizing
+=======================
+
+4.1 Keystream ring
+------------------
+
+The ring has 2N slots for N = ROUND_UNITS round units, and a block stays in it
+for 20 cycles. A new block may enter at any unit whose incoming slot is free,
+so the ring delivers 2N blocks every 20 cycles, one block every 10/N cycles.
+That is 5.0 cycles a block at N = 2 and 3.33 at N = 3.
+
+The target of 16 bytes every 5 cycles allows 20 cycles for a 64-byte segment.
+A segment whose ciphertext does not start on a block boundary touches five
+counter blocks. The first of them was already computed for the connection's
+previous segment, but the staging macros hold that block's ciphertext and not
+its keystream, so the block is computed again. A segment that ends a record
+also needs E(K, J0). Because the tag and the next header take 21 of its 64
+bytes, such a segment holds at most 43 bytes of ciphertext, which touch at
+most five counter blocks. The worst 64-byte segment therefore needs six ring
+entries.
+
+.. table:: Ring cycles for a 64-byte segment
+
+   ============================================ ======= =======
+   segment                                      N = 2   N = 3
+   ============================================ ======= =======
+   continuing ciphertext, five blocks           25.0    16.7
+   ends a record, five blocks and E(K, J0)      30.0    20.0
+   allowed by the target                        20.0    20.0
+   ============================================ ======= =======
+
+N = 2 misses the target on unaligned segments. N = 3 meets it, with no
+margin in the worst case.
+
+4.2 GHASH
+---------
+
+The fold count F is 4 for N = 2 and 3 for N = 3. A record with c bytes of
+content has c + 1 bytes of inner plaintext, so n = ceil((c + 1) / 16)
+ciphertext blocks and 3 (n + 2) GHASH cycles at F = 3. On the wire it takes
+c + 22 bytes (header 5, type byte 1, tag 16), for which the target allows
+5 (c + 22) / 16 cycles. The hash keeps up when 48 (n + 2) <= 5 (c + 22).
+
+This holds for every record with at least 7 bytes of content (24 bytes of
+record length), with one exception. A record with exactly 16 bytes of content
+(33 bytes of record length) needs two ciphertext blocks, 12 cycles against
+11.9, so an unbroken run of such records is accepted at 5.05 cycles per 16
+bytes. Every other length from 24 bytes up meets the target, and from 32 bytes
+of content up the margin grows with the length. Records shorter than 24 bytes
+are alerts and key updates, which leave the fast path (section 9.3).
+
+4.3 Sizing parameter
+--------------------
+
+ROUND_UNITS is planned at 3 and stays a parameter with the values 2 and 3. The
+cell counts below are estimates per unit after synthesis, before scan, the
+clock tree and repair buffers.
+
+.. list-table:: Cell estimate by ROUND_UNITS
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - N = 2
+     - N = 3
+   * - keystream ring, two stages a round
+     - 8,800
+     - 13,200
+   * - GHASH, 128 x 32 (F = 4) or 128 x 43 (F = 3)
+     - 9,300
+     - 12,500
+   * - PDU and CRC32C
+     - 3,000
+     - 3,000
+   * - record tracker and resync
+     - 3,000
+     - 3,000
+   * - ingress and ciphertext FIFO
+     - 3,500
+     - 3,500
+   * - context manager
+     - 3,000
+     - 3,000
+   * - decrypt and egress
+     - 3,500
+     - 3,500
+   * - control
+     - 2,000
+     - 2,000
+   * - total estimate
+     - 36,100
+     - 43,700
+   * - cells after the first synthesis run
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+
+Scan, the clock tree and repair add 15 to 25%, which gives about 52,000 placed
+instances at N = 3. N = 3 is also the value nearest 50,000 instances.
+
+4.4 Measured figure
+-------------------
+
+The testbench's full-load run prints ``FIGURE cycles_per_block``: the cycles
+from the first to the last accepted ingress beat, times 16, over the TCP
+payload bytes accepted (record headers and tags included). The source is
+always valid, ``m_axis_tready`` is high and records are 64 bytes to 16 KB
+long. The limit is 5.0, and the sign-off limits carry it as
+``bench_cycles_per_block``.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The ten macros are listed below. Each is single-port with a registered read,
+and its output is unknown in any cycle after one without ``ce_in``. Every
+wrapper gates the macro clock with ``ce_in`` through an ICG, since the kit's
+Liberty charges every clock edge and idle requires that no SRAM be active.
+
+.. table:: Context macros
+
+   ============================= ================ ======= =========================================== ==================
+   instance                      kit cell         bits    contents per connection                     user
+   ============================= ================ ======= =========================================== ==================
+   ``u_key``                     fakeram_256x128  128     AES key                                     keystream ring
+   ``u_subkey``                  fakeram_256x128  128     hash subkey H                               GHASH
+   ``u_record0``                 fakeram_256x128  128     IV, candidate TCP sequence number           record tracker
+   ``u_record1``                 fakeram_256x128  128     record and resync state                     record tracker
+   ``u_ghash``                   fakeram_256x128  128     partial hash, or the hash once the lengths  GHASH
+                                                          block is in
+   ``u_pdu0`` to ``u_pdu2``      fakeram_256x64   192     PDU state                                   PDU unit
+   ``u_stage0``, ``u_stage1``    fakeram_256x64   128     the 16 bytes of the block, header or tag    GHASH, decrypt
+                                                          that the last segment cut
+   ============================= ================ ======= =========================================== ==================
+
+Flip-flops hold only the contexts of the segments in flight. The macros have
+no bit-write mask, so a word is written whole, and a field that two units
+change must not share a word with the other unit's fields. The record tracker
+writes ``u_record0`` only when it finds a candidate, so the IV in the same
+word stays as firmware wrote it.
+
+5.2 Fields
+----------
+
+The fields that the connection state needs are listed below with their
+widths, which follow from "Mullan-RXE interface". Fields that are never needed
+at the same time share bits, and the packing is set by the RTL.
+
+.. table:: Record tracker fields
+
+   =============================================================== =====
+   field                                                           bits
+   =============================================================== =====
+   IV                                                              96
+   candidate TCP sequence number                                   32
+   connection state                                                2
+   expected TCP sequence number of the next segment                32
+   bytes left in the record body (0 in a header)                   15
+   record length L in a DECRYPT body, the state of a split header, 15
+   or confirm pending in TRACK
+   record sequence number, count from the candidate, or the last   64
+   four bytes of the search
+   =============================================================== =====
+
+The fields take all 256 bits. A split header needs only its count of bytes
+seen and its first length byte, because its type and version bytes are
+checked as they arrive. In TRACK the record length is not needed, since the
+bytes left suffice to follow the records. The block counter follows from the
+record length and the bytes left, so it is not stored. In TRACK the sequence field holds the count from the candidate until
+a confirm is accepted, and RSEQ plus the count from then on.
+
+.. table:: PDU unit fields
+
+   ======================================================= =====
+   field                                                   bits
+   ======================================================= =====
+   PDU offset, or PDU_SEQ while the position is unknown     32
+   running CRC32C                                          32
+   PLEN                                                    32
+   PDU type                                                8
+   HLEN                                                    8
+   PDO                                                     8
+   HDGSTF, DDGSTF                                          2
+   position known                                          1
+   pdu_stale                                               1
+   ======================================================= =====
+
+These fields, which the interface needs, take 124 of the 192 bits of
+``u_pdu0`` to ``u_pdu2``. The rest can hold the PDU unit's own working state.
+
+5.3 Access rules
+----------------
+
+Each unit reads its macros when a segment reaches the unit and writes them
+when the segment leaves. The rules below keep every read consistent with the
+writes of the segments ahead of it. They are checked by the context pipeline
+model (section 10).
+
+1. A unit's macro port serves, in each cycle, its pending write-back first,
+   then a command's access, then a segment's read. A write-back therefore
+   waits at most one cycle, and the unit's single write-back register cannot
+   overflow.
+2. A segment takes its context from the unit's forwarding register, and not
+   from its own read data, when a segment of the same connection was in the
+   unit's work stage in the cycle in which the read was issued. The decision
+   is made when the read is issued, because the earlier segment's write-back
+   can land after the read was issued and before its data is used.
+3. The forwarding register holds the result of the last segment to leave the
+   unit's work stage. Segments keep their order inside a unit, so that result
+   is the one the next segment needs.
+4. A segment stays in the in-flight table of its connection from its
+   acceptance at ingress at least until its last write-back (the PDU unit's)
+   has been made.
+
+The key, the subkey and the IV are never written by the datapath. A firmware
+write to them (SETUP, REKEY) applies to every segment whose context is read
+after the write's response. The other fields change with traffic, so held
+commands (section 9.2) wait for the connection to leave the in-flight table.
+
+6 Clocks
+========
+
+The clocks are listed below with the names that the constraints and the
+sign-off limits use.
+
+.. table:: Clocks
+
+   ============ ================================================ ============================ =======
+   clock        source                                           period                       mode
+   ============ ================================================ ============================ =======
+   ``clk``      port ``clk``, southwest corner                   969.697 ps (1.03125 GHz)     func
+   ``ctl_clk``  ICG on ``clk`` in ``mrx_clkrst``, enabled by     1939.394 ps (515.625 MHz)    func
+                the registered ``ctl_phase`` input
+   ``scan_clk`` port ``clk``                                     10 ns (100 MHz)              shift
+   ============ ================================================ ============================ =======
+
+``ctl_clk`` is a generated clock on the ICG output and synchronous to ``clk``,
+so transfers between the two domains are timed and need no synchroniser. The
+AXI4-Lite master's 515.625 MHz clock has its rising edges on rising edges of
+``clk``. ``ctl_phase`` is high in the ``clk`` cycles that begin at a
+rising edge of the master's clock. The block registers it and opens the gate
+in the following cycle, so every rising edge of ``ctl_clk`` falls on a rising
+edge of the master's clock ("Mullan-RXE interface", section 3.2). The phase
+follows the input in each cycle, so no reset stops ``ctl_clk`` or changes
+its phase.
+
+7 Resets
+========
+
+7.1 Behaviour
+-------------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
+asserted asynchronously at the pins and released through a two-stage
+synchroniser in their own domain. Every other flip-flop takes a synchronous
+reset from the synchroniser output, because the kit's scan flip-flops have no
+asynchronous one. The control domain samples the core reset as a timed signal
+at a ``ctl_clk`` edge. No port accepts a transfer while the logic behind it is
+in reset.
+
+A core reset alone clears the stream pipeline, the command execution and the
+candidate queue. ``s_axis_tready`` and ``m_axis_tvalid`` are low from its
+assertion. After its release the core marks all 256 connections OFF (about
+260 cycles) before ``s_axis_tready`` rises, so the remainder of a segment cut
+by the reset leaves raw. A command that was pending or executing is aborted
+(STATUS.aborted). The control domain keeps its registers. It holds
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low while the core
+is in reset, answers an access already passed to the core with SLVERR and
+still delivers a response that is pending.
+
+A control reset alone clears the AXI4-Lite slave and the registers to their
+reset values and drops a transfer in progress. The core keeps running. A
+command already passed to the core completes, and STATUS.busy stays 1 until it
+does. The candidate queue is core state and keeps its entries. ``ctl_clk``
+runs through both resets.
+
+7.2 Minimum length
+------------------
+
+Both resets must be asserted for at least 8 ``clk`` cycles, which is 4
+``ctl_clk`` cycles. The count below does not rely on the synchroniser's
+asynchronous assertion, so it holds even for a pulse that is treated like a
+release. Each step of the control reset costs ``ctl_clk`` cycles, two ``clk``
+cycles each.
+
+.. table:: Reset length in clk cycles
+
+   ================================================ ============ =============
+   step                                             core reset   control reset
+   ================================================ ============ =============
+   first edge after assertion may be missed         1            2
+   two synchroniser stages                          2            4
+   one cycle of synchronous reset on every flop     1            2
+   control side samples the core reset              2            none
+   total                                            6            8
+   ================================================ ============ =============
+
+The control side samples the core reset at a ``ctl_clk`` edge, which comes
+every second ``clk`` cycle. Both resets are specified at 8 cycles so that one
+figure serves both and covers every cycle of a transfer between the two
+clocks, with 2 cycles of margin on the core reset.
+
+8 Modes
+=======
+
+The block has two modes. In ``func`` the clocks ``clk`` and ``ctl_clk`` run
+and ``test_mode`` and ``scan_en`` are 0. In ``shift`` the constraints set
+``scan_en`` and ``test_mode`` to 1 by case analysis, ``scan_clk`` enters on
+port ``clk`` and ``test_mode`` holds every ICG open, the ``ctl_clk`` gate
+included, so every register shifts on ``scan_clk``. Sixteen chains run from
+``scan_in[15:0]`` to ``scan_out[15:0]``.
+
+9 Hazard rules
+==============
+
+The rules below settle the cases where traffic, commands and resets meet.
+Each one is covered by a testbench run or a model, as listed in the design
+review table.
+
+9.1 Segments of one connection back to back
+-------------------------------------------
+
+A second segment of a connection can reach a unit 12 to 19 cycles before the
+first one has written back. Each unit therefore forwards its own state under
+the access rules of section 5.3, so every segment sees the state that the
+previous segment of its connection left, with no stall. Waiting for the
+write-back instead would cost 27 cycles a segment.
+
+9.2 Firmware write during traffic
+---------------------------------
+
+Writes to the key, the subkey and the IV need no wait (section 5.3). SETUP,
+TEARDOWN and CONFIRM change fields that traffic changes, so they are held
+commands. A held command holds the connection's next segment at ingress, which
+holds the traffic behind it too. It waits until the in-flight table shows no
+segment of its connection, then writes every unit's context of that
+connection through the units' ports, then releases the segment. The wait is
+for every unit, not only the tracker, and it ends only after the PDU unit's
+write-back, because a write-back that lands after the command's write would
+undo it. A held command waits for no more than the segments already
+accepted, so with ``m_axis_tready`` high it completes within 200 cycles.
+
+READ waits, without holding ingress, until the segments of its connection
+that were in flight at the CMD write have left the table, then reads each
+unit's context. The core counts those segments at the write.
+
+9.3 Inner content type
+----------------------
+
+The last byte of a record's inner plaintext is its content type. It is hashed,
+decrypted, stripped and checked to be 23. Padding or any other type flags the
+record, and the record-end beat reports tag status 3 if the tag matched (2 if
+not). The PDU position becomes unknown and the connection enters TRACK with
+the next record header as its candidate (reason 2). The type byte is known
+only after decryption, when later segments of the connection may already be
+in the pipeline. Every later byte of the connection still in the pipeline
+leaves raw. The record is reported back, and the connection's context is
+rewritten in the way of a held command (section 9.2): its next segment waits
+at ingress until none of its segments is in flight. The candidate is the
+header that follows the flagged record, and its count includes the headers
+that the segments in between carried.
+
+9.4 Tag that ends in a later segment
+------------------------------------
+
+When a record's tag ends in a later segment than its last data byte, egress
+sends a status-only beat (no kept bytes, record end, tag status) in the order
+of the segment that holds the tag's last byte. The record's last data beat is
+not held back, because holding it would block other connections behind it.
+
+9.5 Resynchronisation
+---------------------
+
+A sequence gap sends the connection to SEARCH and discards its candidate, a
+pending confirm, the partial record and the PDU position. In SEARCH and TRACK
+every byte leaves raw and traffic does not wait for firmware. In TRACK the
+engine follows the records from the candidate by their lengths and counts
+their headers. The candidate is record 0. A reason-2 candidate, which has not
+been reached yet, is counted from the moment its own header is reached.
+
+CONFIRM is applied only to its own candidate, with no confirm pending. When it
+takes effect, the record sequence field becomes RSEQ plus the count, and each
+further header adds one. Decryption starts at the next header, so the first
+decrypted record has the sequence number RSEQ plus its count. The PDU position
+is sought at PDU_SEQ. If the first decrypted byte has a later TCP sequence
+number than PDU_SEQ, the position stays unknown and pdu_stale is set, so the
+position is never taken from a sequence number that has passed.
+
+9.6 Reset of one domain
+-----------------------
+
+The ready outputs behind a domain are low while that domain is in reset, and
+an AXI4-Lite access caught by a core reset is answered with SLVERR (section 7).
+
+9.7 Cases of the second review
+------------------------------
+
+Five further cases were worked through the interface. The rules that settle
+them are built into "Mullan-RXE interface" and are listed below.
+
+1. ``ctl_clk`` in the opposite phase to the master's clock. ``ctl_phase`` is
+   high in the ``clk`` cycle that begins at each rising edge of the master's
+   clock, so the gate passes the master's next edge (section 6). The testbench
+   checks that AXI4-Lite outputs change only at the master's edges.
+2. Resync hold deadlock or an outdated confirm. Segments of a connection in
+   SEARCH or TRACK pass raw. In TRACK the engine follows and counts the record
+   headers from the candidate, CONFIRM applies the record sequence plus the
+   count at the next header, and a stale PDU position is rejected (section 9.5).
+3. Key update recognised late. After an inner type other than 23, every later
+   byte of the connection still in the pipeline leaves raw. The connection
+   enters TRACK with the next header as candidate and the PDU position unknown,
+   and the record-end beat reports tag status 3 (section 9.3).
+4. Cut segment after a core reset. After ``rst_n`` the core marks all 256
+   connections OFF before ``s_axis_tready`` rises, so the remainder of the
+   segment leaves raw (section 7.1).
+5. Firmware write blocking the control port. CMD is answered at once and
+   completion is STATUS.busy falling. A held command waits in the core while
+   the AXI4-Lite port stays free.
+
+9.8 Limits of the resync protocol
+---------------------------------
+
+The resync model (section 10) found two cases that no rule of the block
+prevents. Both are recovered as described below.
+
+A key update that ends after firmware has written the operands of a CONFIRM
+(or a SETUP) and before decryption starts is invisible to the engine and to
+that command, because bytes in TRACK leave raw. Decryption then
+starts at the next header with the old record numbering, and with the old key
+unless firmware has already loaded the new one. That record fails its tag
+(status 2). Its decrypted type byte is random, so with a probability of
+255/256 it reads as a type other than 23, and the connection returns to TRACK
+(section 9.3). Firmware then loads the new key and confirms again.
+
+A control reset between the writes of the data registers and the write of CMD
+clears the operands. Firmware must repeat every command whose CMD write it has
+not made, the key of a key update included, and must read STATUS.busy as 0
+before it writes CMD.
+
+10 Protocol models
+==================
+
+10.1 Models
+-----------
+
+Two Murphi models check the resync protocol and the context pipeline. Both
+are checked with Rumur by ``make model`` outside CI, and each must finish
+within five minutes. The results below are from the current models.
+
+.. table:: Model results
+
+   ==================== ============ ============ ======= ==================================================
+   model                states       rules fired  time    result
+   ==================== ============ ============ ======= ==================================================
+   ``model/resync.m``   940,729      5,903,756    38 s    no error, both liveness properties hold
+   ``model/context.m``  3,481,752    13,410,666   69 s    no error, both liveness properties hold
+   ==================== ============ ============ ======= ==================================================
+
+The resync model holds the engine, the candidate queue, the command path and
+firmware for one connection, with segments arriving, records ending and
+gaps, control resets and core resets at any point. A message that a state does
+not expect is an error. It checks that a confirm is applied only to its own
+candidate, that the first decrypted record after a confirm or a SETUP has the
+true sequence number and key (section 9.8 gives the exception), that the PDU
+position is never taken from a passed sequence number, that firmware can
+always return to idle and that decryption can always resume. Traffic rules
+have no guard on firmware or command state.
+
+The context model runs the tracker, GHASH and PDU units cycle by cycle for two
+connections, with their read and work stages, forwarding registers,
+write-back registers, the in-flight table, the ingress hold and the egress
+register. It checks one writer per context, that every segment sees the state
+that the previous segment of its connection or the last command left, that
+segments leave in order, that a held command completes while egress flows and
+that the AXI4-Lite write response is always given, with egress stopped too.
+
+10.2 What the models leave out
+------------------------------
+
+The resync model keeps record numbers modulo 2, which finds an error of one
+record but not of two. Sequence numbers are names of positions that are equal
+only for the same position, and at most four candidates can be named at once,
+so the search waits while four are in use. A PDU header may pass at any time
+after its PDU_SEQ is written, which includes orders that the stream cannot
+produce. Commands take effect at a segment boundary in one step, and the
+context pipeline is left to the other model. TEARDOWN, tag failures other than
+those of a stale key or nonce, and the delay before late bytes leave raw
+(section 9.3) are not modelled. Firmware knows the true stream, so it confirms
+only true headers and gives the true RSEQ.
+
+The context model sends one-beat segments, so a segment spends one cycle in a
+unit's work stage unless it is stalled. Each unit has one read stage and one
+work stage, the ring between the tracker and GHASH is left out, and each unit
+has one macro. A context copy is modelled only as current or stale. REKEY,
+which writes fields that the datapath only reads, and the rewrite after a
+record type other than 23 (section 9.3), which follows the rule of a held
+command, are not modelled.
+
+10.3 Decisions
+--------------
+
+Writing the models required the decisions below, which are part of this
+specification.
+
+1. A CMD write hands the core a copy of the operands, so a control reset
+   after the write cannot change a command in flight.
+2. The count of a reason-2 candidate starts when its header is reached.
+3. Firmware polls STATUS.busy before CMD, loads the new key before it
+   confirms after a key update, issues READ after a rejected confirm, after a
+   queue overflow and after a control reset, and ignores reports of
+   candidates that it knows to be no record header.
+4. The candidate queue is core state. A core reset clears it and a control
+   reset does not.
+5. The macro port priority, the forwarding decision at the read, the
+   in-flight table's end at the last write-back and READ's count at the CMD
+   write (sections 5.3 and 9.2).
+
+10.4 Counterexamples
+--------------------
+
+The counterexamples below were found while the models were written. Each one
+is a case for the testbench.
+
+.. table:: Counterexamples
+
+   == =========================================================== ==========================================
+   no case                                                        outcome
+   == =========================================================== ==========================================
+   1  key update record ends raw while a confirm is pending, then the first decrypted record fails its tag
+      firmware loads the new key before decryption starts         with a current key and the old numbering
+                                                                  (section 9.8)
+   2  control reset between the KEY writes of a REKEY and its     the key is lost and the next confirm starts
+      CMD write                                                   with the old key (section 9.8)
+   == =========================================================== ==========================================
+
+Each of the rules below was also weakened once in the models, and each
+weakened rule gave a counterexample.
+
+.. table:: Weakened rules
+
+   ======================================================================== ==========================================
+   weakened rule                                                            counterexample
+   ======================================================================== ==========================================
+   count the header of a reason-2 candidate as record 1                     first decrypted record one number high
+   accept CONFIRM without comparing its TCP_SEQ to the candidate            stale confirm accepted for a new candidate
+   seek PDU_SEQ without the check at the first decrypted byte               engine seeks a passed PDU header
+   decide forwarding when the read data is used                             write-back lands between read and use
+   no forwarding                                                            second segment reads a stale context
+   segment read before write-back on the macro port                         second segment reads a stale context
+   held command waits only for the tracker                                  command writes under a GHASH write-back
+   segment leaves the in-flight table when it leaves the PDU unit           command write undone by a write-back
+   READ without waiting for earlier segments                                READ returns a stale context
+   ======================================================================== ==========================================
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a rectangle of 1.4 to 1 (width to height). Its area A is that
+of the synthesised cells and macros at 52% utilisation, so its width is
+sqrt(1.4 A) and its height sqrt(A / 1.4). It is fixed at RTL freeze from the
+synthesised area and joins the sign-off limits then.
+
+The ten macros take 5 x 16.72 x 84.0 um plus 5 x 16.72 x 42.0 um, 10,533 um2.
+The planned outline of about 215 by 155 um (33,325 um2) holds 17,329 um2 of
+cells and macros at 52%, which leaves about 6,800 um2 of standard cells, or
+0.13 um2 an instance at 52,000 instances. The first synthesis replaces that
+figure.
+
+11.2 Macro row
+--------------
+
+The macros stand in one row along the north edge, flush with it, unrotated
+and mirrored in y (MX) so that their clock and address pins face the logic
+below. The 256x64 macros are stacked in pairs to the height of a 256x128. All
+macro pins are on the west edge, so each macro column has a channel of about
+8 um on its west side, and the routing to the pins passes over the
+neighbouring macro on M5 to M7. From west to east the order follows the users.
+
+.. table:: Macro columns, west to east
+
+   ====== ========================== ================== ===========
+   column macros                     over               width (um)
+   ====== ========================== ================== ===========
+   1      ``u_key``                  keystream ring     16.72 + 8
+   2      ``u_record0``              keystream ring     16.72 + 8
+   3      ``u_record1``              keystream ring     16.72 + 8
+   4      ``u_stage0``, ``u_stage1`` GHASH              16.72 + 8
+   5      ``u_ghash``                GHASH              16.72 + 8
+   6      ``u_subkey``               GHASH              16.72 + 8
+   7      ``u_pdu0``, ``u_pdu1``     PDU unit           16.72 + 8
+   8      ``u_pdu2``                 PDU unit           16.72 + 8
+   ====== ========================== ================== ===========
+
+The row is 8 x 24.72 = 197.8 um wide, which fits the width of 215 um, and
+84 um tall, which leaves a logic band of about 71 um below it.
+
+11.3 Logic and pins
+-------------------
+
+The band below the row holds the logic in data-flow order: ingress and record
+tracker at the west, the ring, GHASH, decrypt and PDU, and egress at the east.
+Control sits at the south centre beside its pins. The floorplan is generated
+by a script that reads the outline and the macro list and finds every object
+by query. The pins are placed by interface.
+
+.. table:: Pins by edge
+
+   ======= ======================================================== =====
+   edge    ports                                                    pins
+   ======= ======================================================== =====
+   west    ingress stream                                           115
+   east    egress stream                                            130
+   south   AXI4-Lite and ``irq`` (107), clock and reset (4),        145
+           test (34)
+   ======= ======================================================== =====
+
+``clk`` and ``ctl_phase`` are placed at the southwest corner. Every port meets
+a register or leaves one, with no logic between.
+
+12 Clock tree and gating
+========================
+
+The clock enters at the southwest corner and most of its sinks lie east. A
+trunk on M6 and M7 with a non-default rule runs from the pin to the centre of
+the band, and the tree builder balances the leaves below it. Insertion delay
+must stay within 350 ps for ``clk`` and 420 ps for ``ctl_clk``, with skew
+within 80 ps.
+
+Gating uses one level of ICGs near their registers and macros, with an enable
+per register bank or per macro and ``test_mode`` on the ICG's test enable.
+Each level of the tree, a buffer or an ICG with its wire, is budgeted at
+40 ps, the cost of a gating level. The 350 ps of ``clk`` then hold 8 levels,
+of which the ICG takes one and the pin, the trunk and the fan-out buffers
+share seven. ``ctl_clk`` passes the divider gate in addition, 9 levels or
+360 ps, which leaves 60 ps of its 420 ps for the branch to the control logic.
+The skew budget of 80 ps over 8 levels allows 10 ps of mismatch a level.
+
+In idle every bank gate is closed and no macro has ``ce_in``, so only the
+trunk, the ICGs' clock pins and the wake-up logic of ingress and control
+toggle. The first synthesis gives an idle estimate. If the ICGs' own clock
+pins then take the idle budget, the ring and GHASH get a second level of
+gating, and its 40 ps leave six levels for the pin, the trunk and the
+fan-out.
+
+13 Power grid
+=============
+
+M1 and M2 carry the rails, M5 and M6 the core straps, M7 a coarse mesh, and M8
+and M9 the mesh under the bumps. Each rail's bumps are 50 um apart in both
+directions, with VDD and VSS offset by 25 um in x and y. Sign-off feeds each
+rail at the M9 strap points under each bump's 16 um pad and nowhere else. The
+macros join the grid from M5 onto their M4 pins.
+
+Static IR drop must be at most 3% per rail at 1.25 times full-load power.
+Static drop is proportional to current, so the limit is held as 3% / 1.25 =
+2.4% at full load, about 15 mV of the 0.63 V supply at the power corner. The
+block is hardened flat, so it has the whole of this share.
+
+For IR each 256x128 macro counts at 2.5 mW and each 256x64 at 1.5 mW (both
+estimates), 20 mW for the ten. Sign-off adds these figures to what the kit's
+Liberty charges each macro. Because each wrapper gates the macro clock with
+``ce_in``, the Liberty charge is small, and each macro counts a little above
+its figure. The full-load run's per-instance power shows each macro's total.
+
+14 Power
+========
+
+The power corner is SS at 0.63 V and 100 C. Full load is the testbench's
+workload run of back-to-back 64-byte segments on alternating connections.
+The idle run keeps the clock running with no traffic and no SRAM enabled, and
+the quarter-load run sends one connection at 25% of line rate. Standard-cell
+power is the total less the macros'. The budgets are listed below.
+
+.. table:: Power budgets
+
+   ================================================= ==============================
+   figure                                            limit
+   ================================================= ==============================
+   idle standard-cell power                          15% of full load's
+   quarter-load standard-cell power                  40% of full load's
+   SLVT instances                                    35%
+   ================================================= ==============================
+
+The idle ratio, and not the SLVT cap, sets the SLVT share. Estimates put
+full-load dynamic power near 12 mW, idle clock power near 0.85 mW and idle at
+13% of full load with no SLVT. From these, leakage without SLVT is
+(0.13 x 12 - 0.85) / 0.87 = 0.82 mW. At SS and 100 C an SLVT cell leaks about
+six times as much as an LVT one, so a share s of SLVT instances scales leakage
+by (1 + 5 s). Idle stays within 15% while 0.85 + 0.82 (1 + 5 s) <=
+0.15 (12 + 0.82 (1 + 5 s)), that is for s up to about 7%. At the cap of 35%
+idle would reach 22%. Quarter load, taken as idle plus a quarter of the load
+power, is 36% at s = 7% and 41% at s = 35%. These figures are estimates and
+are replaced by the three power runs.
+
+Synthesis therefore maps to LVT, repair may use SLVT only on paths that need
+it, and cells with slack are recovered to RVT after closure.
