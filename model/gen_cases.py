@@ -1,0 +1,922 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench cases into tests/cases
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import engine
+from engine import ADDRESS as A
+from scenario import (AT_ADDRESS, AT_RESPONSE, AT_WRITE_ACCEPTED, AT_WRITE_DATA, FLAG_ANY_RESPONSE,
+                      OP_MEASURE_END, OP_MEASURE_START, OP_RESET, RESET_BOTH, RESET_CONTROL,
+                      RESET_CORE, Scenario, Sender, TREADY_HIGH, TREADY_LOW, TREADY_RANDOM,
+                      random_bytes, random_pdu)
+import traffic
+
+MASK32 = 0xFFFFFFFF
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+def content_for(record_length):
+    return record_length - 22
+
+
+def start(scenario):
+    scenario.read_name("ID")
+    scenario.read_name("STATUS")
+    scenario.read_name("IRQ_STATUS")
+    scenario.read_name("CAND_INFO")
+
+
+def alternate(scenario, senders, size=64, limit=None, **options):
+    """Back-to-back segments of each sender in turn until all are empty."""
+    sent = 0
+    while any(s.available() for s in senders):
+        for sender in senders:
+            if sender.available():
+                seq, data = sender.take(size)
+                scenario.send(sender.conn, seq, data, **options)
+                sent += 1
+                if limit is not None and sent >= limit:
+                    return
+
+
+def random_sizes(rng, total, low, high):
+    sizes = []
+    while total > 0:
+        size = min(total, rng.randint(low, high))
+        sizes.append(size)
+        total -= size
+    return sizes
+
+
+def resume_pdu(sender, header_seq):
+    return sender.next_pdu_seq((header_seq + 5) & MASK32)
+
+
+def confirm_candidate(scenario, sender, quiet=True, pdu_seq=None, window=24):
+    """Confirms the candidate that the model holds for the sender's connection."""
+    context = scenario.model.connections[sender.conn]
+    candidate = context.candidate_seq
+    if sender.available() < 200 or not sender.headers_ahead():
+        sender.add_records([300, 200])
+    resume = sender.next_header()
+    if pdu_seq is None:
+        pdu_seq = resume_pdu(sender, resume)
+    scenario.confirm(sender, candidate, pdu_seq, quiet=quiet, window=window)
+    return candidate, resume
+
+
+# ----------------------------------------------------------------------------
+# 1 Full load
+# ----------------------------------------------------------------------------
+
+def workload(directory):
+    scenario = Scenario("workload", 101)
+    rng = scenario.rng
+    senders = [Sender(1, rng), Sender(2, rng)]
+    plans = [[16384, 64, 1500, 4096, 200, 9000, 96],
+             [700, 64, 16384, 3000, 128, 2048, 6000]]
+    for sender, plan in zip(senders, plans):
+        sender.add_records(content_for(size) for size in plan)
+    start(scenario)
+    for sender in senders:
+        scenario.setup(sender)
+    scenario.op(OP_MEASURE_START, 1)
+    alternate(scenario, senders)
+    scenario.wait_sent()
+    scenario.op(OP_MEASURE_END, 1, 5000)
+    scenario.drain()
+    scenario.read_state(1)
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 2 Idle
+# ----------------------------------------------------------------------------
+
+def idle(directory):
+    scenario = Scenario("idle", 102)
+    rng = scenario.rng
+    senders = [Sender(conn, rng) for conn in (3, 40, 200)]
+    for sender in senders:
+        sender.add_records([300, 80, 500])
+    start(scenario)
+    for sender in senders:
+        scenario.setup(sender)
+    alternate(scenario, senders, limit=9)
+    scenario.drain(64)
+    scenario.mark("idle_start")
+    scenario.wait(4000)
+    scenario.mark("idle_end")
+    alternate(scenario, senders)
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 3 Quarter load
+# ----------------------------------------------------------------------------
+
+def quarter(directory):
+    scenario = Scenario("quarter", 103)
+    sender = Sender(9, scenario.rng)
+    sender.add_records([content_for(size) for size in (1000, 64, 2000, 500, 1200)])
+    start(scenario)
+    scenario.setup(sender)
+    scenario.mark("quarter_start")
+    while sender.available():
+        seq, data = sender.take(64)
+        scenario.send(sender.conn, seq, data, pace=80)
+    scenario.wait_sent()
+    scenario.wait(80)
+    scenario.mark("quarter_end")
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 4 Resets
+# ----------------------------------------------------------------------------
+
+def resets(directory):
+    scenario = Scenario("resets", 104)
+    rng = scenario.rng
+    start(scenario)
+    a = Sender(1, rng)
+    b = Sender(2, rng)
+    a.add_records([400, 900, 300, 1200])
+    b.add_records([600, 250, 800, 1000])
+    scenario.setup(a)
+    scenario.setup(b)
+
+    # core reset alone, cutting a decrypting segment after its fourth beat
+    alternate(scenario, [a, b], limit=10)
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data, cut_after=3)
+    for _ in range(3):
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+        seq, data = b.take(48)
+        scenario.send(b.conn, seq, data)
+    scenario.wait_ready()
+    scenario.poll()
+    scenario.read_state(a.conn)
+    scenario.read_state(b.conn)
+
+    # set up again after the core reset
+    a = Sender(1, rng)
+    b = Sender(2, rng)
+    a.add_records([500, 700, 200, 900])
+    b.add_records([300, 1000, 400, 600])
+    scenario.setup(a)
+    scenario.setup(b)
+    scenario.write(A["IRQ_ENABLE"], 3)
+    scenario.write(A["IV0"], 0x12345678)
+
+    # control reset alone in mid-traffic, with a read caught by it
+    alternate(scenario, [a, b], limit=12)
+    scenario.op(OP_RESET, RESET_CONTROL, 8, 0, 0, 4)
+    scenario.apply_reset(RESET_CONTROL)
+    scenario.read_name("ID")
+    for name in ("IV0", "IRQ_ENABLE", "STATUS", "IRQ_STATUS", "KEY0", "RSEQ_LO", "TCP_SEQ"):
+        scenario.read_name(name)
+    scenario.irq()
+    alternate(scenario, [a, b], limit=6)
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # both resets together, cutting a segment after its first beat
+    alternate(scenario, [a, b], limit=4)
+    seq, data = b.take(64)
+    scenario.send(b.conn, seq, data, cut_after=0, cut_what=RESET_BOTH)
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data)
+    scenario.wait_ready()
+    scenario.read_name("IRQ_ENABLE")
+    scenario.read_state(a.conn)
+
+    # beats and a read presented during a core reset are taken at the first ready
+    a = Sender(1, rng)
+    a.add_records([300, 300])
+    scenario.setup(a)
+    scenario.reset(RESET_CORE, hold_traffic=False)
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data)
+    scenario.read_name("ID")
+    scenario.wait_ready()
+    seq, data = a.take(40)
+    scenario.send(a.conn, seq, data)
+    scenario.drain()
+
+    # the same for a control reset
+    scenario.reset(RESET_CONTROL, hold_traffic=False)
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data)
+    scenario.read_name("ID")
+    scenario.wait_ready()
+    scenario.drain()
+
+    # core reset in each cycle of each AXI4-Lite handshake
+    for offset in range(4):
+        scenario.read(A["ID"], reset_at=AT_ADDRESS, reset_what=RESET_CORE, reset_offset=offset)
+        scenario.apply_reset(RESET_CORE)
+        scenario.wait_ready()
+    for offset in range(4):
+        scenario.read(A["ID"], response_delay=2, reset_at=AT_RESPONSE, reset_what=RESET_CORE,
+                      reset_offset=offset)
+        scenario.apply_reset(RESET_CORE)
+        scenario.wait_ready()
+    value = 0
+    for reset_at, write_delay, response_delay in ((AT_ADDRESS, 2, 0), (AT_WRITE_DATA, 2, 0),
+                                                  (AT_RESPONSE, 0, 2)):
+        for offset in range(4):
+            value = (value + 1) & 3
+            scenario.write(A["IRQ_ENABLE"], value, write_delay=write_delay, response_delay=response_delay,
+                           reset_at=reset_at, reset_what=RESET_CORE, reset_offset=offset,
+                           flags=FLAG_ANY_RESPONSE)
+            scenario.apply_reset(RESET_CORE)
+            scenario.wait_ready()
+            scenario.read_name("IRQ_ENABLE")
+    scenario.write(A["IRQ_ENABLE"], 0)
+
+    # core reset in each cycle of a command's transfer to the core
+    for offset in range(8):
+        x = Sender(7, rng)
+        x.add_records([400, 400])
+        scenario.setup(x)
+        scenario.tready(TREADY_LOW)
+        seq, data = x.take(64)
+        scenario.send(x.conn, seq, data)
+        scenario.wait_sent()
+        scenario.wait(8)
+        word = engine.TEARDOWN | (x.conn << 8)
+        scenario.write(A["CMD"], word, response=0, flags=FLAG_ANY_RESPONSE, model=False,
+                       reset_at=AT_WRITE_ACCEPTED, reset_what=RESET_CORE, reset_offset=offset,
+                       quiet_reset=False)
+        scenario.command_pending = True
+        scenario.apply_reset(RESET_CORE)
+        scenario.new_gate()
+        scenario.tready(TREADY_HIGH)
+        scenario.wait_ready()
+        scenario.release()
+        scenario.poll()
+        scenario.read_state(x.conn)
+        seq, data = x.take(64)
+        scenario.send(x.conn, seq, data)
+        scenario.drain()
+
+    # control reset while a held command waits: the command still completes
+    x = Sender(8, rng)
+    x.add_records([400, 400])
+    scenario.setup(x)
+    scenario.tready(TREADY_LOW)
+    seq, data = x.take(64)
+    scenario.send(x.conn, seq, data)
+    scenario.wait_sent()
+    scenario.wait(8)
+    scenario.write(A["CMD"], engine.TEARDOWN | (x.conn << 8), model=False)
+    scenario.model.command(engine.TEARDOWN, x.conn)
+    scenario.new_gate()
+    scenario.read_name("STATUS", expected=1, mask=1)
+    scenario.reset(RESET_CONTROL, hold_traffic=False)
+    scenario.wait_ready()
+    scenario.read_name("STATUS", expected=1, mask=1)
+    scenario.tready(TREADY_HIGH)
+    scenario.poll(mask=0)
+    scenario.write(A["IRQ_STATUS"], 2)
+    scenario.read_name("IRQ_STATUS")
+    scenario.read_state(x.conn)
+    seq, data = x.take(64)
+    scenario.send(x.conn, seq, data)
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 5 Resynchronisation
+# ----------------------------------------------------------------------------
+
+def resync(directory):
+    scenario = Scenario("resync", 105)
+    rng = scenario.rng
+    start(scenario)
+    scenario.write(A["IRQ_ENABLE"], 1)
+    a = Sender(4, rng)
+    a.add_records([300, 700, 260, 900, 500, 1100, 400, 350, 800, 600, 450, 700, 900, 300])
+    scenario.setup(a)
+
+    # gap: one segment lost, the search finds the next header
+    for _ in range(6):
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+    a.skip(64)
+    for _ in range(14):
+        seq, data = a.take(50)
+        scenario.send(a.conn, seq, data)
+    scenario.drain()
+    scenario.irq()
+    scenario.read_name("IRQ_STATUS")
+    scenario.read_state(a.conn)
+    scenario.check_candidates()
+    scenario.irq()
+
+    # confirm, and PDUs that span records are found again
+    candidate, resume = confirm_candidate(scenario, a)
+    scenario.read_state(a.conn)
+    scenario.send_stream(a, random_sizes(rng, 1500, 30, 90))
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # a confirm while in DECRYPT is rejected
+    scenario.confirm(a, candidate, resume_pdu(a, resume), rseq=0)
+    assert scenario.model.registers.error
+    scenario.read_name("STATUS")
+
+    # a stale confirm after a second gap
+    a.skip(333)
+    scenario.send_stream(a, [64] * 20)
+    scenario.drain()
+    new_candidate = scenario.model.connections[a.conn].candidate_seq
+    scenario.check_candidates()
+    scenario.confirm(a, candidate, resume_pdu(a, resume), rseq=0)
+    assert scenario.model.registers.error
+    scenario.read_state(a.conn)
+
+    # a new gap while a confirm is pending
+    scenario.confirm(a, new_candidate, 0, rseq=a.header_seqs[new_candidate])
+    assert scenario.model.connections[a.conn].confirm is not None
+    scenario.read_state(a.conn)
+    a.skip(100)
+    scenario.send_stream(a, [64] * 22)
+    scenario.drain()
+    assert scenario.model.connections[a.conn].confirm is None
+    scenario.read_state(a.conn)
+    scenario.check_candidates()
+    scenario.confirm(a, new_candidate, 0, rseq=a.header_seqs[new_candidate])
+    assert scenario.model.registers.error
+    confirm_candidate(scenario, a)
+    scenario.send_stream(a, random_sizes(rng, 1200, 40, 120))
+    scenario.drain()
+    assert scenario.model.connections[a.conn].state == engine.DECRYPT
+    scenario.read_state(a.conn)
+
+    # a PDU start that has already passed makes the position stale
+    a.skip(64)
+    scenario.send_stream(a, [64] * 18)
+    scenario.drain()
+    scenario.check_candidates()
+    context = scenario.model.connections[a.conn]
+    stale_seq = (context.candidate_seq + 5) & MASK32
+    confirm_candidate(scenario, a, pdu_seq=stale_seq)
+    scenario.send_stream(a, [64] * 20)
+    scenario.drain()
+    assert scenario.model.connections[a.conn].pdu.stale
+    scenario.read_state(a.conn)
+
+    # the search finds a header split over two segments, two bytes in the first
+    b = Sender(25, rng)
+    b.add_records([150, 200, 300, 200])
+    scenario.setup(b)
+    seq, data = b.take(40)
+    scenario.send(b.conn, seq, data)
+    b.skip(30)
+    header = b.next_header()
+    seq, data = b.take(((header - b.stream_seq) & MASK32) + 2)
+    scenario.send(b.conn, seq, data)
+    seq, data = b.take(61)
+    scenario.send(b.conn, seq, data)
+    scenario.drain()
+    assert scenario.model.connections[b.conn].candidate_seq == header
+    scenario.check_candidates()
+    confirm_candidate(scenario, b)
+    scenario.send_stream(b, [64] * 12)
+    scenario.drain()
+    scenario.read_state(b.conn)
+
+    # candidate queue overflow on five connections
+    senders = [Sender(conn, rng) for conn in (20, 21, 22, 23, 24)]
+    for sender in senders:
+        sender.add_records([200, 300, 200, 300])
+        scenario.setup(sender)
+    for sender in senders:
+        seq, data = sender.take(40)
+        scenario.send(sender.conn, seq, data)
+        sender.skip(30)
+        seq, data = sender.take(300)
+        scenario.send(sender.conn, seq, data)
+    scenario.drain()
+    assert scenario.model.candidates.overflow
+    scenario.read_name("IRQ_STATUS")
+    scenario.check_candidates()
+    for sender in senders[:2]:
+        scenario.read_state(sender.conn)
+    confirm_candidate(scenario, senders[4])
+    scenario.send_stream(senders[4], [64] * 8)
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 6 Split records, tags and PDU headers
+# ----------------------------------------------------------------------------
+
+def interesting_cuts(sender, rng):
+    """Segment lengths that cut headers, tags and PDU headers at every offset."""
+    base = sender.stream_seq
+    length = sender.available()
+    points = set()
+    headers = sorted((seq - base) & MASK32 for seq in sender.header_seqs if ((seq - base) & MASK32) < length)
+    for number, offset in enumerate(headers):
+        points.add(offset + number % 6)
+        record_length = int.from_bytes(sender.stream[offset + 3:offset + 5], "big") + 5
+        points.add(offset + record_length - 16 + number % 17)
+    for number, seq in enumerate(sender.pdu_seqs):
+        offset = (seq - base) & MASK32
+        if offset < length:
+            points.add(offset + number % 9)
+    points = sorted(p for p in points if 0 < p < length)
+    sizes = []
+    previous = 0
+    for point in points + [length]:
+        while point - previous > 120:
+            step = rng.randint(1, 100)
+            sizes.append(step)
+            previous += step
+        if point > previous:
+            sizes.append(point - previous)
+            previous = point
+    return sizes
+
+
+def split(directory):
+    scenario = Scenario("split", 106)
+    rng = scenario.rng
+    start(scenario)
+
+    # one connection
+    a = Sender(5, rng)
+    for number in range(40):
+        a.add_pdu(random_pdu(rng, rng.choice((0, 8, 30, 100))))
+    a.add_records([rng.randint(20, 90) for _ in range(24)])
+    a.add_records([len(a.content) - a.content_sent])
+    scenario.setup(a)
+    scenario.send_stream(a, interesting_cuts(a, rng))
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # two interleaved connections, segments of 1 to 40 bytes
+    b = Sender(6, rng)
+    c = Sender(7, rng)
+    for sender in (b, c):
+        for number in range(30):
+            sender.add_pdu(random_pdu(rng, rng.choice((0, 5, 20, 60))))
+        sender.add_records([rng.randint(17, 70) for _ in range(20)])
+        sender.add_records([len(sender.content) - sender.content_sent])
+        scenario.setup(sender)
+    cuts = {b.conn: interesting_cuts(b, rng), c.conn: interesting_cuts(c, rng)}
+    while any(cuts.values()):
+        for sender in (b, c):
+            if cuts[sender.conn]:
+                seq, data = sender.take(cuts[sender.conn].pop(0))
+                scenario.send(sender.conn, seq, data)
+    scenario.drain()
+
+    # a record header split over three one-byte segments and a tag in single bytes
+    d = Sender(8, rng)
+    d.add_records([40, 33])
+    scenario.setup(d)
+    scenario.send_stream(d, [1, 1, 1, 1, 1] + [8] * 5 + [1] * 17 + [1, 2, 2] + [100])
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 7 Errors
+# ----------------------------------------------------------------------------
+
+def errors(directory):
+    scenario = Scenario("errors", 107)
+    rng = scenario.rng
+    start(scenario)
+    a = Sender(10, rng)
+    scenario.setup(a)
+
+    # bad tag, then good records
+    a.add_pdus(6, sizes=(64, 200))
+    a.add_record(180)
+    a.add_record(150, bad_tag=True)
+    a.add_record(len(a.content) - a.content_sent)
+    scenario.send_stream(a, random_sizes(rng, a.available(), 20, 80))
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # bad header and data digests
+    a.add_pdu(random_pdu(rng, 100, header_digest=True, data_digest=True, bad_header_digest=True))
+    a.add_pdu(random_pdu(rng, 64, header_digest=True, data_digest=True, bad_data_digest=True))
+    a.add_pdu(random_pdu(rng, 0, header_digest=True, bad_header_digest=True))
+    a.add_pdu(random_pdu(rng, 30, header_digest=True, data_digest=True))
+    a.add_record(len(a.content) - a.content_sent - 60)
+    a.add_record(60)
+    scenario.send_stream(a, random_sizes(rng, a.available(), 30, 64))
+    scenario.drain()
+
+    # invalid common header: PLEN smaller than HLEN plus digest
+    bad = bytearray(traffic.build_pdu(0x05, b"", header_digest=True, data_digest=False, header_length=24))
+    bad[4:8] = (20).to_bytes(4, "little")
+    a.add_pdu(bytes(bad))
+    a.add_pdus(3, sizes=(32,))
+    a.add_record(len(a.content) - a.content_sent)
+    scenario.send_stream(a, random_sizes(rng, a.available(), 30, 64))
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # set up again at a record boundary, then an implausible record header
+    a.add_pdus(4, sizes=(64,))
+    scenario.setup(a, pdu_seq=(a.end_seq() + 5) & MASK32)
+    a.add_record(len(a.content) - a.content_sent)
+    header_seq = a.end_seq()
+    a.stream += bytes([0x15, 0x03, 0x03, 0x00, 0x20]) + random_bytes(rng, 0x20)
+    # the bad header starts at byte 2 of a beat, so all five bytes share that beat
+    sizes = []
+    length_before = (header_seq - a.stream_seq) & MASK32
+    sizes.append(length_before - 2)
+    sizes.append(2 + 5 + 0x20)
+    a.add_pdus(4, sizes=(16,))
+    a.add_record(len(a.content) - a.content_sent)
+    a.add_record(0)
+    a.add_pdus(3, sizes=(40,))
+    a.add_record(len(a.content) - a.content_sent)
+    scenario.send_stream(a, sizes)
+    scenario.send_stream(a, [64] * 6)
+    scenario.drain()
+    scenario.read_state(a.conn)
+    scenario.check_candidates()
+    confirm_candidate(scenario, a)
+    scenario.send_stream(a, [64] * 12)
+    scenario.drain()
+
+    # implausible lengths 16 and 16641 inside one beat
+    for length in (16, 16641):
+        b = Sender(11, rng)
+        scenario.setup(b)
+        b.add_records([100])
+        b.stream += bytes([0x17, 0x03, 0x03, length >> 8, length & 0xFF]) + random_bytes(rng, 11)
+        scenario.send_stream(b, [b.available()])
+        scenario.drain()
+        scenario.read_state(b.conn)
+        scenario.check_candidates()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 8 Record types
+# ----------------------------------------------------------------------------
+
+def types(directory):
+    scenario = Scenario("types", 108)
+    rng = scenario.rng
+    start(scenario)
+    scenario.write(A["IRQ_ENABLE"], 3)
+    a = Sender(12, rng)
+    a.add_records([300, 200])
+    scenario.setup(a)
+
+    for inner_type, padding, content in ((21, 0, bytes([1, 0])), (22, 0, bytes([24, 0, 0, 1, 0])),
+                                         (23, 9, None)):
+        if content is None:
+            a.add_pdus(1, sizes=(64,))
+            content = bytes(a.content[a.content_sent:])
+            a._map_pdus(a.content_sent, len(content), (a.end_seq() + 5) & MASK32)
+            a.content_sent = len(a.content)
+        a.add_record(content=content, inner_type=inner_type, padding=padding)
+        if inner_type == 22:
+            # the peer switches key after its KeyUpdate
+            a.rekey(rseq=0)
+            rekeyed = True
+        else:
+            rekeyed = False
+        a.add_records([250, 100, 400])
+        scenario.send_stream(a, random_sizes(rng, a.available(), 40, 80))
+        scenario.drain()
+        scenario.irq()
+        scenario.read_state(a.conn)
+        scenario.check_candidates()
+        if rekeyed:
+            scenario.load_keys(a.key, a.subkey, a.iv)
+            scenario.command(engine.REKEY, a.conn)
+        confirm_candidate(scenario, a)
+        scenario.send_stream(a, random_sizes(rng, a.available(), 40, 80))
+        scenario.drain()
+        scenario.read_state(a.conn)
+    scenario.write(A["IRQ_STATUS"], 2)
+    scenario.irq()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 9 Commands
+# ----------------------------------------------------------------------------
+
+def commands(directory):
+    scenario = Scenario("commands", 109)
+    rng = scenario.rng
+    start(scenario)
+
+    # registers, strobes and unlisted addresses
+    scenario.read_name("ID")
+    scenario.read(A["CONFIG"])
+    for address in (0x074, 0x078, 0x100, 0x7FC, 0xFFC):
+        scenario.read(address)
+        scenario.write(address, 0xFFFFFFFF)
+    scenario.write(A["IV0"], 0x11223344)
+    scenario.write(A["IV0"], 0xAABBCCDD, strobes=0x5)
+    scenario.write(A["IV1"], 0x55667788, strobes=0xA)
+    scenario.write(A["RSEQ_HI"], 0xCAFEF00D, strobes=0x8)
+    scenario.write(A["PDU_SEQ"], 0x01020304, strobes=0x0)
+    for name in ("IV0", "IV1", "RSEQ_HI", "PDU_SEQ", "KEY0", "SUBKEY3", "CMD"):
+        scenario.read_name(name)
+    scenario.write(A["IRQ_ENABLE"], 0xFFFFFF02, strobes=0x1)
+    scenario.read_name("IRQ_ENABLE")
+
+    # unknown opcodes are rejected and set done
+    for opcode in (0, 6, 15):
+        scenario.command(opcode, 3)
+        scenario.read_name("STATUS")
+    scenario.irq()
+    scenario.read_name("IRQ_STATUS")
+    scenario.write(A["IRQ_STATUS"], 1)
+    scenario.read_name("IRQ_STATUS")
+    scenario.write(A["IRQ_STATUS"], 2)
+    scenario.read_name("IRQ_STATUS")
+    scenario.irq()
+    scenario.write(A["IRQ_ENABLE"], 2)
+
+    # SETUP of one connection while another streams back to back
+    a = Sender(1, rng)
+    b = Sender(2, rng)
+    a.add_records([content_for(size) for size in (4000, 500, 3000, 900, 16384, 300, 500)])
+    b.add_records([600, 300, 900])
+    scenario.setup(a)
+    alternate(scenario, [a], limit=20)
+    scenario.setup(b)
+    scenario.irq()
+    alternate(scenario, [a], limit=10)
+    alternate(scenario, [a, b], limit=12)
+
+    # REKEY with the same key and a READ while the same connection streams
+    scenario.load_keys(a.key, a.subkey, a.iv)
+    scenario.command(engine.REKEY, a.conn, quiet=False)
+    alternate(scenario, [a], limit=30)
+    scenario.read_state_in_stream(a.conn)
+    alternate(scenario, [a], limit=30)
+
+    # TEARDOWN of the other connection, then its segments leave raw
+    scenario.command(engine.TEARDOWN, b.conn)
+    alternate(scenario, [a, b], limit=10)
+    scenario.drain()
+    scenario.read_state(b.conn)
+
+    # CONFIRM while the same connection streams inside a long tracked record
+    long_header = [seq for seq, rseq in a.header_seqs.items()
+                   if int.from_bytes(a.stream[(seq - a.stream_seq) & MASK32:][3:5], "big") > 16000][0]
+    while ((long_header - a.stream_seq) & MASK32) > 300:
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+    a.skip(100)
+    while ((long_header - a.stream_seq) & MASK32) > 0:
+        seq, data = a.take(min(64, (long_header - a.stream_seq) & MASK32))
+        scenario.send(a.conn, seq, data)
+    for _ in range(6):
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+    scenario.drain()
+    scenario.check_candidates()
+    context = scenario.model.connections[a.conn]
+    assert context.state == engine.TRACK and context.candidate_seq == long_header
+    for _ in range(4):
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+    resume = (long_header + 5 + context.length) & MASK32
+    scenario.confirm(a, long_header, resume_pdu(a, resume), quiet=False, window=40)
+    alternate(scenario, [a], limit=60)
+    scenario.read_state_in_stream(a.conn)
+    alternate(scenario, [a])
+    scenario.drain()
+    scenario.read_state(a.conn)
+
+    # a held command while m_axis_tready is low, and a CMD write while busy
+    c = Sender(3, rng)
+    c.add_records([100, 2000])
+    scenario.setup(c)
+    d = Sender(4, rng)
+    d.add_records([3000, 3000])
+    scenario.setup(d)
+    scenario.tready(TREADY_LOW)
+    seq, data = c.take(64)
+    scenario.send(c.conn, seq, data)
+    scenario.wait_sent()
+    alternate(scenario, [d], limit=30)
+    scenario.wait(300)
+    scenario.write(A["CMD"], engine.TEARDOWN | (c.conn << 8), model=False)
+    scenario.model.command(engine.TEARDOWN, c.conn)
+    gate = scenario.hold(c.conn)
+    scenario.write(A["CMD"], engine.READ | (c.conn << 8), response=2, model=False)
+    for _ in range(6):
+        scenario.read_name("STATUS", expected=1, mask=1)
+        scenario.read_name("ID")
+        scenario.wait(200)
+    scenario.tready(TREADY_HIGH)
+    scenario.poll()
+    scenario.release(gate)
+    seq, data = c.take(64)
+    scenario.send(c.conn, seq, data)
+    alternate(scenario, [d])
+    scenario.drain()
+    scenario.read_state(c.conn)
+    scenario.irq()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 10 Short records
+# ----------------------------------------------------------------------------
+
+def small(directory):
+    scenario = Scenario("small", 110)
+    rng = scenario.rng
+    start(scenario)
+    senders = [Sender(30, rng), Sender(31, rng)]
+    for sender in senders:
+        for _ in range(40):
+            sender.add_pdu(random_pdu(rng, rng.choice((0, 4, 12)), header_digest=False))
+        while len(sender.content) - sender.content_sent > 30:
+            sender.add_record(rng.randint(7, 30))
+        sender.add_record(len(sender.content) - sender.content_sent)
+        scenario.setup(sender)
+    scenario.op(OP_MEASURE_START, 2)
+    alternate(scenario, senders)
+    scenario.wait_sent()
+    scenario.op(OP_MEASURE_END, 2, 0)
+    scenario.drain()
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 11 Backpressure
+# ----------------------------------------------------------------------------
+
+def backpressure(directory):
+    scenario = Scenario("backpressure", 111)
+    rng = scenario.rng
+    start(scenario)
+    a = Sender(40, rng)
+    b = Sender(41, rng)
+    a.add_records([120, 300, 64, 900, 40])
+    b.add_records([200, 60, 500])
+    scenario.setup(a)
+    scenario.setup(b)
+
+    # latency on an empty engine, one beat at a time and then a whole segment
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data, gaps=[40] * 8, latency=True)
+    scenario.drain()
+    seq, data = a.take(64)
+    scenario.send(a.conn, seq, data, latency=True)
+    scenario.drain()
+    seq, data = b.take(61)
+    scenario.send(b.conn, seq, data, latency=True)
+    scenario.drain()
+    c = Sender(42, rng)
+    c.add_records([50])
+    seq, data = c.take(30)
+    scenario.send(c.conn, seq, data, latency=True)
+    scenario.drain()
+
+    # random m_axis_tready and source gaps
+    scenario.tready(TREADY_RANDOM, 55)
+    while a.available() or b.available():
+        for sender in (a, b):
+            if sender.available():
+                seq, data = sender.take(rng.randint(1, 120))
+                gaps = [rng.choice((0, 0, 0, 1, 3, 9)) for _ in range((len(data) + 7) // 8)]
+                scenario.send(sender.conn, seq, data, gaps=gaps)
+    scenario.tready(TREADY_RANDOM, 20)
+    a.add_records([700, 300])
+    scenario.send_stream(a, [64] * 16)
+    scenario.drain()
+    scenario.tready(TREADY_HIGH)
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# 12 Random mix
+# ----------------------------------------------------------------------------
+
+def random_mix(directory):
+    scenario = Scenario("random", 112)
+    rng = scenario.rng
+    start(scenario)
+    scenario.write(A["IRQ_ENABLE"], 3)
+    senders = [Sender(conn, rng) for conn in (50, 51, 52, 53)]
+    for sender in senders:
+        sender.add_records([rng.randint(17, 900) for _ in range(8)])
+        scenario.setup(sender)
+    raw = Sender(99, rng)
+    raw.stream += random_bytes(rng, 3000)
+    events = []
+
+    for round_number in range(10):
+        scenario.tready(rng.choice((TREADY_HIGH, TREADY_RANDOM)), rng.choice((40, 70, 90)))
+        for _ in range(30):
+            sender = rng.choice(senders + [raw])
+            if not sender.available():
+                continue
+            seq, data = sender.take(rng.choice((64, 64, rng.randint(1, 200))))
+            gaps = [rng.choice((0, 0, 0, 2)) for _ in range((len(data) + 7) // 8)]
+            scenario.send(sender.conn, seq, data, gaps=gaps)
+        event = rng.choice(("gap", "gap", "tag", "reset", "read", "teardown"))
+        events.append(event)
+        victim = rng.choice(senders)
+        if event == "gap" and victim.available() > 600:
+            victim.skip(rng.randint(1, 200))
+            scenario.send_stream(victim, [64] * 8)
+            scenario.drain()
+            context = scenario.model.connections[victim.conn]
+            scenario.check_candidates()
+            if context.state == engine.TRACK and context.phase == "body" and context.count == 0:
+                confirm_candidate(scenario, victim)
+        elif event == "tag":
+            victim.add_record(rng.randint(10, 100), bad_tag=True)
+        elif event == "reset":
+            scenario.tready(TREADY_HIGH)
+            scenario.reset(rng.choice((RESET_CORE, RESET_BOTH)), hold_traffic=rng.random() < 0.5)
+            scenario.wait_ready()
+            if scenario.model.registers.irq_enable == 0:
+                scenario.write(A["IRQ_ENABLE"], 3)
+            fresh = []
+            for sender in senders:
+                replacement = Sender(sender.conn, rng)
+                replacement.add_records([rng.randint(17, 900) for _ in range(8)])
+                scenario.setup(replacement)
+                fresh.append(replacement)
+            senders = fresh
+        elif event == "read":
+            scenario.read_state(victim.conn)
+        else:
+            scenario.command(engine.TEARDOWN, victim.conn)
+        for sender in senders:
+            if sender.available() < 400:
+                sender.add_records([rng.randint(17, 700) for _ in range(4)])
+    scenario.tready(TREADY_HIGH)
+    alternate(scenario, senders, size=96)
+    scenario.drain()
+    scenario.check_candidates()
+    scenario.events = events
+    return scenario
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+RUNS = {
+    "workload": workload,
+    "idle": idle,
+    "quarter": quarter,
+    "resets": resets,
+    "resync": resync,
+    "split": split,
+    "errors": errors,
+    "types": types,
+    "commands": commands,
+    "small": small,
+    "backpressure": backpressure,
+    "random": random_mix,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.runs:
+        scenario = RUNS[name](arguments.out)
+        counts = scenario.finish(arguments.out)
+        print("%-13s %6d commands %6d beats %6d expected" % (name, counts["ops"], counts["beats"],
+                                                                counts["expected"]))
+
+
+if __name__ == "__main__":
+    main()
