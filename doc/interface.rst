@@ -105,8 +105,13 @@ at those edges.
 3.3 Resets
 ----------
 
-Both resets are asserted asynchronously and deasserted through a two-stage
-synchroniser in their own clock domain. Their effects are listed below.
+Both resets may fall at any time. Each passes a two-stage synchroniser in
+its own clock domain, and every register takes a synchronous reset, so a
+reset clears its domain at the third rising edge of the domain's clock
+after the pin falls. A beat or transfer accepted at one of those three
+edges may be lost. The readies that a reset holds low, on either clock,
+are low from the fourth rising edge of their own clock after the pin
+falls. The effects of each reset are listed below.
 
 .. table:: Resets
 
@@ -370,9 +375,13 @@ address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
    ======= ============ ===== ======== =============================================================
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
-STATUS.busy is 1 from the write of CMD until the command has taken effect.
+STATUS.busy is 1 from the write of CMD until the command has taken effect
+or has been aborted, and IRQ_STATUS.done is set in both cases.
 STATUS.error and STATUS.aborted describe the last command and are cleared
-by the next write of CMD.
+by the next write of CMD. RD_STATE bits [3] and [4] describe the PDU
+position in DECRYPT only, and read as any value in the other states. The
+response to an AXI4-Lite transfer never depends on the core, so a transfer
+that a core reset meets is answered as at any other time.
 
 7 Commands
 ==========
