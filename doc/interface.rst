@@ -213,8 +213,9 @@ The decrypted content of such a record has already left as PDU bytes, and
 the record-end beat tells the consumer to discard it.
 
 An implausible header in DECRYPT sends the connection to SEARCH at that
-header's first byte. A record whose tag fails (status 2) changes nothing
-else: the connection stays in DECRYPT.
+header's first byte. A record whose tag fails (status 2) and whose inner
+content type byte is 23 changes nothing else: the connection stays in
+DECRYPT.
 
 5.3 PDUs
 --------

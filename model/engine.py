@@ -221,7 +221,6 @@ class Connection:
         self.count = 0
         self.confirm = None
         self.window = []
-        self.position_open = False
         self._clear_record()
 
     def _clear_record(self):
@@ -362,15 +361,18 @@ def apply_strobes(old, data, strobes):
 # ----------------------------------------------------------------------------
 
 class Engine:
+    # RD_RSEQ in TRACK is checked when set, and masked otherwise
+    rseq_in_track = True
+
     def __init__(self):
         self.registers = Registers()
+        self.segment_count = 0
         self.core_reset()
 
     def core_reset(self):
         self.connections = [Connection(i) for i in range(256)]
         self.candidates = CandidateQueue()
         self.segment = None
-        self.beat_number = 0
 
     # ------------------------------------------------------------------
     # Stream
@@ -381,7 +383,8 @@ class Engine:
         seq &= MASK32
         if context.state != OFF and context.expected_seq != seq:
             self._gap(context)
-        self.segment = {"conn": conn, "seq": seq, "offset": 0, "beats": []}
+        self.segment_count += 1
+        self.segment = {"conn": conn, "seq": seq, "offset": 0, "events": [], "id": self.segment_count}
 
     def _gap(self, context):
         context.state = SEARCH
@@ -390,45 +393,46 @@ class Engine:
         context.confirm = None
         context._clear_record()
         context.pdu.lose()
-        context.position_open = False
 
     def process_beat(self, data):
-        """Processes one ingress beat of the open segment and returns its egress beats."""
+        """Processes one ingress beat of the open segment."""
         segment = self.segment
         context = self.connections[segment["conn"]]
         events = []
-        self.beat_number += 1
+        segment["events"].append(events)
         for value in data:
             seq = (segment["seq"] + segment["offset"]) & MASK32
             self._byte(context, seq, value, events)
             segment["offset"] += 1
-        beats = self._group(segment["conn"], events)
-        segment["beats"] += beats
-        segment["last_beat_empty"] = not beats
-        return beats
+
+    def segment_beats(self):
+        """Egress beats of each ingress beat of the open segment so far."""
+        conn = self.segment["conn"]
+        return [self._group(conn, events) for events in self.segment["events"]]
 
     def end_segment(self):
+        """Closes the segment and returns the egress beats of each of its ingress beats."""
         segment = self.segment
         context = self.connections[segment["conn"]]
         context.expected_seq = (segment["seq"] + segment["offset"]) & MASK32
-        closing = []
-        if segment.get("last_beat_empty", True):
-            closing.append(Beat("empty", segment["conn"]))
+        groups = self.segment_beats()
+        if not groups[-1]:
+            groups[-1].append(Beat("empty", segment["conn"]))
+        groups[-1][-1].last = True
         self.segment = None
-        return closing
+        return groups
 
     def process_segment(self, conn, seq, data):
         self.begin_segment(conn, seq)
-        beats = []
         for offset in range(0, len(data), 8):
-            beats += self.process_beat(data[offset:offset + 8])
-        beats += self.end_segment()
-        beats[-1].last = True
-        return beats
+            self.process_beat(data[offset:offset + 8])
+        return [beat for group in self.end_segment() for beat in group]
 
     def cut_segment(self):
-        """A core reset arrives inside the open segment."""
+        """A core reset arrives inside the open segment. Returns its beats so far."""
+        groups = self.segment_beats() if self.segment else []
         self.segment = None
+        return groups
 
     # ------------------------------------------------------------------
     # Byte classes
@@ -502,12 +506,12 @@ class Engine:
         context.header = bytearray()
         context.header_seqs = []
         context.pdu.seek(confirm["pdu_seq"])
-        context.position_open = False
 
     def _decrypt(self, context, seq, value, events):
         if context.phase == "header":
+            segment = self.segment
             context.header.append(value)
-            context.header_seqs.append((self.beat_number, len(events)))
+            context.header_seqs.append((segment["id"], len(segment["events"]) - 1, len(events)))
             events.append(("strip",))
             header = context.header
             bad = ((len(header) >= 1 and header[0] != 0x17) or
@@ -541,11 +545,11 @@ class Engine:
         context.position = position + 1
         if context.position == context.length:
             matched = context.finish_tag()
-            if context.inner_type == 23:
-                status = 1 if matched else 2
+            if not matched:
+                status = 2
+            elif context.inner_type == 23:
+                status = 1
             else:
-                if not matched:
-                    raise AmbiguousCase("failed tag on a record whose type is not 23")
                 status = 3
             events.append(("end", status))
             context.rseq = (context.rseq + 1) & ((1 << 64) - 1)
@@ -554,7 +558,6 @@ class Engine:
             context.header_seqs = []
             if context.inner_type != 23:
                 context.pdu.lose()
-                context.position_open = False
                 context.state = TRACK
                 context.candidate_seq = (seq + 1) & MASK32
                 context.count = -1
@@ -562,20 +565,17 @@ class Engine:
                 self.candidates.push(CandidateEntry(context.index, 2, context.candidate_seq))
 
     def _implausible(self, context, events):
-        # The header's bytes leave raw, which needs them all inside this beat.
+        # The header's bytes leave raw in the beats that carried them. Those of
+        # an earlier segment have already left, which the interface does not settle.
         header = bytes(context.header)
-        places = [place for beat, place in context.header_seqs if beat == self.beat_number]
-        if len(places) != len(header):
-            raise AmbiguousCase("implausible header split across beats")
-        for place, value in zip(places, header):
-            events[place] = ("raw", value)
-        # The interface does not say whether an implausible header forgets the
-        # PDU position, so RD_STATE bit 3 is left open until the next resync.
+        segment = self.segment
+        if any(number != segment["id"] for number, _, _ in context.header_seqs):
+            raise AmbiguousCase("implausible header split across segments")
+        for (_, beat, place), value in zip(context.header_seqs, header):
+            segment["events"][beat][place] = ("raw", value)
         context.state = SEARCH
         context.window = []
         context.pdu.lose()
-        context.position_open = True
-        segment = self.segment
         base = (segment["seq"] + segment["offset"] - len(header) + 1) & MASK32
         context._clear_record()
         for index, value in enumerate(header):
@@ -638,7 +638,6 @@ class Engine:
             context.confirm = None
             context.window = []
             context.pdu.seek(registers.pdu_seq)
-            context.position_open = False
         elif opcode == TEARDOWN:
             context.state = OFF
             context.confirm = None
@@ -669,14 +668,13 @@ class Engine:
         state_mask = 0x1F
         if context.confirm is not None:
             state_word |= 4
-        if context.state == DECRYPT and context.pdu.known:
-            state_word |= 8
-        if context.pdu.stale:
-            state_word |= 16
-        if context.state != DECRYPT:
-            state_mask &= ~0x10
-        if context.position_open:
-            state_mask &= ~0x8
+        if context.state == DECRYPT:
+            if context.pdu.known:
+                state_word |= 8
+            if context.pdu.stale:
+                state_word |= 16
+        else:
+            state_mask &= ~0x18
         values = {"RD_STATE": (state_word, state_mask)}
 
         if context.expected_seq is None:
@@ -684,14 +682,16 @@ class Engine:
         else:
             values["RD_TCP_SEQ"] = (context.expected_seq, MASK32)
 
-        rseq_mask = MASK32
+        # Whether the number steps at a record's end or at the next header is
+        # not settled, so it is masked from a record's end to the next header's end.
+        rseq_mask = 0 if context.phase == "header" else MASK32
         if context.state == DECRYPT:
             number = context.rseq
-            if context.phase == "header" and not context.header:
-                rseq_mask = 0
         elif context.state == TRACK:
             number = max(context.count, 0)
-            if context.count < 0 or (context.phase == "header" and not context.header):
+            if context.confirm is not None:
+                number = (number + context.confirm["rseq"]) & ((1 << 64) - 1)
+            if context.count < 0 or not self.rseq_in_track:
                 rseq_mask = 0
         else:
             number = 0
@@ -708,6 +708,7 @@ class Engine:
     def abort_command(self):
         self.registers.aborted = 1
         self.registers.error = 0
+        self.registers.done = 1
 
     # ------------------------------------------------------------------
     # Register reads and writes

@@ -12,13 +12,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine
 from engine import ADDRESS as A
-from scenario import (AT_ADDRESS, AT_RESPONSE, AT_WRITE_ACCEPTED, AT_WRITE_DATA, FLAG_ANY_RESPONSE,
+from scenario import (AT_ADDRESS, AT_RESPONSE, AT_WRITE_ACCEPTED, AT_WRITE_DATA,
                       OP_MEASURE_END, OP_MEASURE_START, OP_RESET, RESET_BOTH, RESET_CONTROL,
                       RESET_CORE, Scenario, Sender, TREADY_HIGH, TREADY_LOW, TREADY_RANDOM,
                       random_bytes, random_pdu)
 import traffic
 
 MASK32 = 0xFFFFFFFF
+
+# RD_RSEQ in TRACK as the register map gives it: the count from the candidate,
+# plus RSEQ once a confirm is pending. False leaves it unchecked.
+CHECK_RSEQ_IN_TRACK = True
+engine.Engine.rseq_in_track = CHECK_RSEQ_IN_TRACK
 
 
 # ----------------------------------------------------------------------------
@@ -225,7 +230,7 @@ def resets(directory):
     scenario.wait_ready()
     scenario.drain()
 
-    # core reset in each cycle of each AXI4-Lite handshake
+    # core reset in each cycle of each AXI4-Lite handshake, answered as usual
     for offset in range(4):
         scenario.read(A["ID"], reset_at=AT_ADDRESS, reset_what=RESET_CORE, reset_offset=offset)
         scenario.apply_reset(RESET_CORE)
@@ -241,14 +246,14 @@ def resets(directory):
         for offset in range(4):
             value = (value + 1) & 3
             scenario.write(A["IRQ_ENABLE"], value, write_delay=write_delay, response_delay=response_delay,
-                           reset_at=reset_at, reset_what=RESET_CORE, reset_offset=offset,
-                           flags=FLAG_ANY_RESPONSE)
+                           reset_at=reset_at, reset_what=RESET_CORE, reset_offset=offset)
             scenario.apply_reset(RESET_CORE)
             scenario.wait_ready()
             scenario.read_name("IRQ_ENABLE")
     scenario.write(A["IRQ_ENABLE"], 0)
 
-    # core reset in each cycle of a command's transfer to the core
+    # core reset in each cycle of a command's transfer to the core: the
+    # command is aborted and sets done
     for offset in range(8):
         x = Sender(7, rng)
         x.add_records([400, 400])
@@ -259,7 +264,7 @@ def resets(directory):
         scenario.wait_sent()
         scenario.wait(8)
         word = engine.TEARDOWN | (x.conn << 8)
-        scenario.write(A["CMD"], word, response=0, flags=FLAG_ANY_RESPONSE, model=False,
+        scenario.write(A["CMD"], word, response=0, model=False,
                        reset_at=AT_WRITE_ACCEPTED, reset_what=RESET_CORE, reset_offset=offset,
                        quiet_reset=False)
         scenario.command_pending = True
@@ -269,6 +274,9 @@ def resets(directory):
         scenario.wait_ready()
         scenario.release()
         scenario.poll()
+        scenario.read_name("IRQ_STATUS")
+        scenario.write(A["IRQ_STATUS"], 2)
+        scenario.read_name("IRQ_STATUS")
         scenario.read_state(x.conn)
         seq, data = x.take(64)
         scenario.send(x.conn, seq, data)
@@ -298,6 +306,56 @@ def resets(directory):
     seq, data = x.take(64)
     scenario.send(x.conn, seq, data)
     scenario.drain()
+
+    # control reset between the data registers of a REKEY and its CMD write:
+    # the registers are cleared, no command runs and the old key stays
+    y = Sender(9, rng)
+    y.add_records([300, 250, 300, 200])
+    scenario.setup(y)
+    scenario.write(A["IRQ_STATUS"], 2)
+    for _ in range(4):
+        seq, data = y.take(64)
+        scenario.send(y.conn, seq, data)
+    scenario.drain()
+    next_key = Sender(9, rng)
+    scenario.load_keys(next_key.key, next_key.subkey, next_key.iv)
+    scenario.read_name("IV2")
+    scenario.reset(RESET_CONTROL)
+    for name in ("KEY0", "SUBKEY3", "IV0", "IV1", "IV2", "RSEQ_LO", "TCP_SEQ", "STATUS", "IRQ_STATUS"):
+        scenario.read_name(name)
+    scenario.send_stream(y, [64] * 30)
+    scenario.drain()
+    scenario.read_state(y.conn)
+
+    # control reset with reports in the candidate queue, which is core state
+    senders = [Sender(conn, rng) for conn in (10, 11)]
+    for sender in senders:
+        sender.add_records([200, 300, 250])
+        scenario.setup(sender)
+    for sender in senders:
+        seq, data = sender.take(40)
+        scenario.send(sender.conn, seq, data)
+        sender.skip(30)
+        seq, data = sender.take(300)
+        scenario.send(sender.conn, seq, data)
+    scenario.drain()
+    assert len(scenario.model.candidates.entries) == 2 and not scenario.model.candidates.overflow
+    scenario.write(A["IRQ_ENABLE"], 1)
+    scenario.read_name("CAND_INFO")
+    scenario.read_name("IRQ_STATUS")
+    scenario.irq()
+    scenario.reset(RESET_CONTROL)
+    for name in ("CAND_INFO", "CAND_SEQ", "IRQ_STATUS", "IRQ_ENABLE"):
+        scenario.read_name(name)
+    scenario.irq()
+    scenario.write(A["IRQ_ENABLE"], 1)
+    scenario.irq()
+    scenario.check_candidates()
+    scenario.irq()
+    confirm_candidate(scenario, senders[1])
+    scenario.send_stream(senders[1], [64] * 8)
+    scenario.drain()
+    scenario.read_state(senders[1].conn)
     return scenario
 
 
@@ -574,6 +632,49 @@ def errors(directory):
         scenario.drain()
         scenario.read_state(b.conn)
         scenario.check_candidates()
+
+    # failed tags on records whose inner type is not 23: status 2, then TRACK
+    for inner_type, padding, content in ((21, 0, bytes([2, 40])), (23, 6, None)):
+        c = Sender(12, rng)
+        c.add_pdus(3, sizes=(64,))
+        c.add_record(len(c.content) - c.content_sent)
+        if content is None:
+            c.add_pdus(1, sizes=(16,))
+            content = bytes(c.content[c.content_sent:])
+            c.content_sent = len(c.content)
+        c.add_record(content=content, inner_type=inner_type, padding=padding, bad_tag=True)
+        c.add_records([200, 300, 300])
+        scenario.setup(c)
+        scenario.send_stream(c, random_sizes(rng, c.available() - 200, 30, 70))
+        scenario.drain()
+        ends = [beat.tag_status for beat in scenario.expected if beat.kind == "end" and beat.conn == c.conn]
+        assert ends[-1] == 2 and scenario.model.connections[c.conn].state == engine.TRACK
+        scenario.read_state(c.conn)
+        scenario.check_candidates()
+        confirm_candidate(scenario, c)
+        scenario.send_stream(c, random_sizes(rng, c.available(), 30, 70))
+        scenario.drain()
+        scenario.read_state(c.conn)
+
+    # implausible headers whose fault lies in the beat after their first byte:
+    # all five bytes leave raw, also those of the earlier beat
+    for offset, header in ((6, [0x17, 0x03, 0x03, 0x00, 0x0A]), (4, [0x17, 0x03, 0x03, 0x41, 0x01]),
+                           (7, [0x17, 0x03, 0x02, 0x00, 0x30])):
+        d = Sender(13, rng)
+        d.add_pdus(2, sizes=(64,))
+        d.add_record(len(d.content) - d.content_sent)
+        scenario.setup(d)
+        bad_seq = d.end_seq()
+        d.stream += bytes(header) + random_bytes(rng, 40)
+        d.add_pdus(3, sizes=(40,))
+        d.add_record(len(d.content) - d.content_sent)
+        d.add_record(100)
+        before = (bad_seq - d.stream_seq) & MASK32
+        scenario.send_stream(d, [before - offset, offset + 5 + 40 + 3, 64, 64, 64, 64])
+        scenario.drain()
+        assert scenario.model.connections[d.conn].state != engine.DECRYPT
+        scenario.read_state(d.conn)
+        scenario.check_candidates()
     return scenario
 
 
@@ -619,6 +720,51 @@ def types(directory):
         scenario.read_state(a.conn)
     scenario.write(A["IRQ_STATUS"], 2)
     scenario.irq()
+
+    # a KeyUpdate in the record at which a CONFIRM takes effect, first with the
+    # key in use and then with the next key loaded early, so that its tag fails
+    for conn, early in ((14, False), (15, True)):
+        b = Sender(conn, rng)
+        b.add_records([200, 300, 250])
+        candidate = b.add_record(300)
+        update = b.add_record(content=bytes([24, 0, 0, 1, 0]), inner_type=22)
+        scenario.setup(b)
+        b.rekey(rseq=0)
+        following = b.add_record(250)
+        b.add_records([100, 300])
+        while ((candidate - b.stream_seq) & MASK32) > 200:
+            seq, data = b.take(64)
+            scenario.send(b.conn, seq, data)
+        b.skip(40)
+        while not 100 <= ((b.stream_seq - candidate) & MASK32) < 1 << 31:
+            seq, data = b.take(50)
+            scenario.send(b.conn, seq, data)
+        scenario.drain()
+        context = scenario.model.connections[b.conn]
+        assert context.state == engine.TRACK and context.candidate_seq == candidate
+        scenario.check_candidates()
+        if early:
+            scenario.load_keys(b.key, b.subkey, b.iv)
+            scenario.command(engine.REKEY, b.conn)
+        scenario.confirm(b, candidate, resume_pdu(b, update))
+        scenario.read_state(b.conn)
+        while not 80 <= ((b.stream_seq - update) & MASK32) < 1 << 31:
+            seq, data = b.take(48)
+            scenario.send(b.conn, seq, data)
+        scenario.drain()
+        ends = [beat.tag_status for beat in scenario.expected if beat.kind == "end" and beat.conn == conn]
+        assert ends[-1] == (2 if early else 3)
+        assert context.state == engine.TRACK and context.candidate_seq == following
+        scenario.read_state(b.conn)
+        scenario.check_candidates()
+        if not early:
+            scenario.load_keys(b.key, b.subkey, b.iv)
+            scenario.command(engine.REKEY, b.conn)
+        confirm_candidate(scenario, b)
+        scenario.send_stream(b, random_sizes(rng, b.available(), 40, 80))
+        scenario.drain()
+        assert context.state == engine.DECRYPT
+        scenario.read_state(b.conn)
     return scenario
 
 

@@ -226,6 +226,42 @@ class EngineModel(unittest.TestCase):
         self.assertEqual(model.candidates.head().reason, 2)
         self.assertEqual(sum(len(b.data) for b in beats if b.raw), 5 + 41 + 16)
 
+    def test_failed_tag_on_other_type_enters_track(self):
+        sender = traffic.RecordSender(self.key, self.iv, 0)
+        stream = sender.record(bytes([2, 40]), inner_type=21, bad_tag=True) + sender.record(bytes(30))
+        model = engine.Engine()
+        self.setup_connection(model, 6, 0, 5, 0)
+        beats = model.process_segment(6, 0, stream)
+        self.assertEqual([b.tag_status for b in beats if b.kind == "end"], [2])
+        self.assertEqual(model.connections[6].state, engine.TRACK)
+        self.assertEqual(model.candidates.head().reason, 2)
+
+    def test_rseq_in_track_adds_confirm(self):
+        sender = traffic.RecordSender(self.key, self.iv, 0)
+        stream = sender.record(bytes(20), inner_type=21) + sender.record(bytes(100)) + sender.record(bytes(100))
+        model = engine.Engine()
+        self.setup_connection(model, 6, 0, 5, 0)
+        model.process_segment(6, 0, stream[:60 + 5 + 40])
+        context = model.connections[6]
+        self.assertEqual((context.state, context.count), (engine.TRACK, 0))
+        self.assertEqual(model.read_state(context)["RD_RSEQ_LO"], (0, 0xFFFFFFFF))
+        model.registers.set_sequences(0x500000007, context.candidate_seq, 0)
+        self.assertEqual(model.command(engine.CONFIRM, 6), 0)
+        values = model.read_state(context)
+        self.assertEqual((values["RD_RSEQ_LO"][0], values["RD_RSEQ_HI"][0]), (7, 5))
+
+    def test_implausible_header_across_beats(self):
+        sender = traffic.RecordSender(self.key, self.iv, 0)
+        first = sender.record(bytes(15))
+        stream = first + bytes([0x17, 0x03, 0x03, 0x00, 0x0A]) + bytes(9)
+        model = engine.Engine()
+        self.setup_connection(model, 6, 0, 5, 0)
+        beats = model.process_segment(6, 0, stream)
+        self.assertEqual(model.connections[6].state, engine.SEARCH)
+        self.assertEqual(b"".join(b.data for b in beats if b.raw), stream[37:])
+        self.assertEqual([len(b.data) for b in beats if b.raw], [3, 8, 3])
+        self.assertEqual([b.kind for b in beats[-4:]], ["end", "raw", "raw", "raw"])
+
     def test_padded_record_reports_type(self):
         sender = traffic.RecordSender(self.key, self.iv, 0)
         stream = sender.record(bytes(20), inner_type=23, padding=3)

@@ -13,12 +13,15 @@ module mullan_rxe_tb;
   // ==========================================================================
 
   localparam int DEPTH        = 65536;
-  localparam int MAX_EPOCHS   = 1024;
   localparam int WATCHDOG     = 600000;
   localparam int MAX_ERRORS   = 8;
+  localparam int DRAIN_QUIET  = 200;
 
-  // Edges after an asynchronous reset assertion before the readies must be low
-  localparam int RESET_EDGES  = 2;
+  // A reset clears its domain at this rising edge after the pin falls. What
+  // is accepted up to it may be lost, and the readies are low at every later
+  // edge. A level seen at a falling edge is the one that the next rising edge
+  // samples, so the readies are judged from the falling edge after this one.
+  localparam int CLEAR_EDGE   = 3;
 
   localparam int OP_END           = 1;
   localparam int OP_WAIT          = 2;
@@ -168,11 +171,11 @@ module mullan_rxe_tb;
   int      driver_index;
   int      released_gate;
   int      accept_cycle [DEPTH];
+  bit      accept_lossy [DEPTH];
 
   int      expect_index;
   int      beats_checked;
   int      epoch;
-  int      drop_limit [MAX_EPOCHS];
 
   int      resets_active;
   bit      core_ready;
@@ -284,7 +287,6 @@ module mullan_rxe_tb;
     if ((what & 1) != 0) begin
       rst_n = 1;
       core_rise_cycle = cycle;
-      drop_limit[epoch] = driver_index;
     end
     if ((what & 2) != 0) begin
       ctl_rst_n = 1;
@@ -314,9 +316,9 @@ module mullan_rxe_tb;
         if (early_ready_cycle >= 0 && early_ready_cycle < cycle - 8)
           fail("an AXI4-Lite ready was high while the core was in reset");
       end else begin
-        if (cycle - core_fall_cycle >= RESET_EDGES && s_axis_tready)
+        if (cycle - core_fall_cycle >= CLEAR_EDGE && s_axis_tready)
           fail("s_axis_tready high while the core is in reset");
-        if (cycle - core_fall_cycle >= RESET_EDGES && m_axis_tvalid)
+        if (cycle - core_fall_cycle >= CLEAR_EDGE && m_axis_tvalid)
           fail("m_axis_tvalid high while the core is in reset");
         if (rst_n && cycle - core_rise_cycle > 300) begin
           fail("s_axis_tready not high 300 cycles after rst_n");
@@ -328,11 +330,11 @@ module mullan_rxe_tb;
 
   always @(negedge clk) begin
     if (judging && !master_clock) begin
-      if (core_window && master_edges - core_fall_master >= RESET_EDGES
+      if (core_window && master_edges - core_fall_master >= CLEAR_EDGE
           && (s_axil_awready || s_axil_wready || s_axil_arready) && early_ready_cycle < 0)
         early_ready_cycle = cycle;
       if (control_window) begin
-        if (master_edges - control_fall_master >= RESET_EDGES && (!ctl_rst_n || master_edges - control_rise_master < 2)) begin
+        if (master_edges - control_fall_master >= CLEAR_EDGE && (!ctl_rst_n || master_edges - control_rise_master < 2)) begin
           if (s_axil_awready || s_axil_wready || s_axil_arready)
             fail("AXI4-Lite ready high while the control domain is in reset");
           if (s_axil_bvalid || s_axil_rvalid)
@@ -382,6 +384,7 @@ module mullan_rxe_tb;
       if (transfer) begin
         word = beats[driver_index];
         accept_cycle[driver_index] = cycle;
+        accept_lossy[driver_index] = cycle - core_fall_cycle >= 1 && cycle - core_fall_cycle <= CLEAR_EDGE;
         if (debug) $display("DEBUG accept %0d at %0d: %016h", driver_index, cycle, word[63:0]);
         if (measuring) begin
           if (measure_first < 0) begin
@@ -443,23 +446,25 @@ module mullan_rxe_tb;
     return word;
   endfunction
 
-  // Entries that can no longer appear: those of a core reset's earlier epoch
-  // once rst_n is high again, and the raw copy of a beat that the reset took.
+  // Entries of a core reset's earlier epoch may appear as a prefix until
+  // rst_n rises, and are dropped then.
   function automatic void skip_lost();
-    logic [191:0] entry;
-    int entry_epoch;
-    while (expect_index < expected_count) begin
-      entry = expected[expect_index];
-      entry_epoch = int'(entry[175:160]);
-      if (entry_epoch < epoch && rst_n) begin
-        expect_index++;
-      end else if (entry[176] && entry_epoch == epoch && rst_n && drop_limit[entry_epoch] >= 0
-                   && int'(entry[159:128]) < drop_limit[entry_epoch]) begin
-        expect_index++;
-      end else begin
-        break;
-      end
-    end
+    while (expect_index < expected_count && rst_n && int'(expected[expect_index][175:160]) < epoch)
+      expect_index++;
+  endfunction
+
+  // An entry that the model marks as droppable may be missing only when its
+  // ingress beat was accepted at one of the edges at which a reset takes effect.
+  function automatic bit optional_entry(logic [191:0] entry);
+    int source;
+    source = int'(entry[159:128]);
+    return entry[176] && int'(entry[175:160]) == epoch && source < driver_index && accept_lossy[source];
+  endfunction
+
+  function automatic bit only_optional_before(int limit);
+    for (int i = expect_index; i < limit; i++)
+      if (!optional_entry(expected[i])) return 0;
+    return 1;
   endfunction
 
   always @(negedge clk) begin
@@ -485,6 +490,11 @@ module mullan_rxe_tb;
       previous_epoch = epoch;
       if (m_axis_tvalid && m_axis_tready) begin
         if (debug) $display("DEBUG egress at %0d: %s", cycle + 1, describe(seen));
+        while (expect_index < expected_count && optional_entry(expected[expect_index])
+               && expected[expect_index][127:0] != seen[127:0]) begin
+          if (debug) $display("DEBUG expected beat %0d lost with its reset", expect_index);
+          expect_index++;
+        end
         if (expect_index >= expected_count) begin
           fail($sformatf("unexpected egress beat: %s", describe(seen)));
         end else begin
@@ -773,6 +783,7 @@ module mullan_rxe_tb;
     to_drive_point();
   endtask
 
+  // A transfer that a control reset drops is repeated, without its reset.
   task automatic checked_write(logic [191:0] op);
     logic [1:0] response;
     bit complete;
@@ -780,6 +791,7 @@ module mullan_rxe_tb;
       axi_write(op[27:16], op[79:48], op[83:80], int'(op[151:144]), int'(op[159:152]), int'(op[163:160]),
                 int'(op[167:164]), int'(op[175:168]), int'(op[191:176]), response, complete);
       if (!complete) wait_control_ready();
+      op[163:160] = 0;
     end while (!complete && errors == 0);
     if (complete && !op[8] && response != op[113:112])
       fail($sformatf("write of %08h to %03h answered %0d, expected %0d", op[79:48], op[27:16],
@@ -794,6 +806,7 @@ module mullan_rxe_tb;
       axi_read(op[27:16], int'(op[159:152]), int'(op[163:160]), int'(op[167:164]), int'(op[175:168]),
                int'(op[191:176]), data, response, complete);
       if (!complete) wait_control_ready();
+      op[163:160] = 0;
     end while (!complete && errors == 0);
     if (!complete) return;
     if (!op[8] && response != op[113:112])
@@ -864,6 +877,8 @@ module mullan_rxe_tb;
     int d;
     int e;
     int start_cycle;
+    int quiet;
+    int seen_index;
     code = int'(op[7:0]);
     a = int'(op[47:16]);
     b = int'(op[79:48]);
@@ -876,7 +891,19 @@ module mullan_rxe_tb;
       OP_RELEASE: if (a > released_gate) released_gate = a;
       OP_WAIT_BEAT: while (driver_index <= a) @(posedge clk);
       OP_DRAIN: begin
-        while (expect_index < a || driver_index < b) @(posedge clk);
+        quiet = 0;
+        seen_index = expect_index;
+        while (expect_index < a || driver_index < b) begin
+          @(posedge clk);
+          if (driver_index >= b && expect_index == seen_index && only_optional_before(a)) quiet++;
+          else quiet = 0;
+          seen_index = expect_index;
+          // Optional entries still missing after a quiet spell are taken as lost.
+          if (quiet > DRAIN_QUIET) begin
+            if (debug) $display("DEBUG expected beats %0d to %0d lost with their reset", expect_index, a - 1);
+            expect_index = a;
+          end
+        end
         repeat (c) @(posedge clk);
       end
       OP_WRITE: checked_write(op);
@@ -949,6 +976,7 @@ module mullan_rxe_tb;
     core_window = 0;
     control_window = 0;
     early_ready_cycle = -1;
+    core_fall_cycle = -WATCHDOG;
     tready_mode = 0;
     tready_percent = 100;
     drive_time = -1.0;
@@ -962,7 +990,7 @@ module mullan_rxe_tb;
     read_waiting = 0;
     write_waiting = 0;
     stall_edges = 0;
-    foreach (drop_limit[i]) drop_limit[i] = -1;
+    foreach (accept_lossy[i]) accept_lossy[i] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test given");
@@ -1009,6 +1037,7 @@ module mullan_rxe_tb;
       index++;
     end
     repeat (8) @(posedge clk);
+    if (only_optional_before(expected_count)) expect_index = expected_count;
     if (expect_index != expected_count)
       fail($sformatf("%0d of %0d expected egress beats seen", expect_index, expected_count));
     if (driver_index != beat_count)
