@@ -1,0 +1,104 @@
+# ============================================================================
+# checks.mk
+# Project checks on the final layout
+# ============================================================================
+
+TOP           ?= mullan_rxe
+CHECKS_DIR    ?= build/checks
+CHECK_VARIANT ?= $(or $(VARIANT),base)
+CHECK_RESULTS ?= build/flow/results/asap7/mullan_rxe/$(CHECK_VARIANT)
+FINAL_DEF     ?= $(CHECK_RESULTS)/6_final.def
+FINAL_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+
+.PHONY: checks clock-tree slvt-share power-ratio
+
+checks: clock-tree slvt-share power-ratio
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
+# corner_libs CORNER: every flavour's Liberty at SS, TT or FF, and the
+# SRAMs' single view
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(CHECK_LEF_DIR)/fakeram_256x128.lef $(CHECK_LEF_DIR)/fakeram_256x64.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew limits in ps. scan_clk runs through both
+# branches, so it takes the divided clock's insertion limit.
+FUNC_CLOCKS  := clk 350 80 ctl_clk 420 80
+SHIFT_CLOCKS := scan_clk 420 80
+
+CLOCK_TREE_RUNS := $(foreach corner,SS TT FF,func_$(corner) shift_$(corner))
+
+# clock_tree MODE,CORNER,CLOCKS
+clock_tree = MULLAN_MODE=$(1) MULLAN_CORNER=$(2) MULLAN_CLOCKS='$(3)' \
+	MULLAN_LIBS='$(call corner_libs,$(2))' MULLAN_LEFS='$(CHECK_LEFS)' \
+	MULLAN_DEF=$(FINAL_DEF) MULLAN_SPEF=$(FINAL_SPEF) \
+	MULLAN_SDC=constraints/mullan_rxe_$(1).sdc \
+	$(OPENROAD) -no_splash -exit -threads 1 scripts/clock_tree.tcl \
+	> $(CHECKS_DIR)/clock_tree/$(1)_$(2).log 2>&1
+
+# Three sessions run side by side, one for each corner, and every run is
+# judged even when an earlier one fails.
+clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@status=0; \
+	$(call clock_tree,func,SS,$(FUNC_CLOCKS)) & $(call clock_tree,func,TT,$(FUNC_CLOCKS)) & \
+	$(call clock_tree,func,FF,$(FUNC_CLOCKS)) & wait; \
+	$(call clock_tree,shift,SS,$(SHIFT_CLOCKS)) & $(call clock_tree,shift,TT,$(SHIFT_CLOCKS)) & \
+	$(call clock_tree,shift,FF,$(SHIFT_CLOCKS)) & wait; \
+	for run in $(CLOCK_TREE_RUNS); do \
+	  log=$(CHECKS_DIR)/clock_tree/$$run.log; \
+	  grep -E '^(PASS|FAIL|note) ' $$log; \
+	  tail -n 1 $$log | grep -q '^clock_tree PASS' || { echo "FAIL  clock tree run $$run (see $$log)"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clock_tree PASS"; else echo "clock_tree FAIL"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
+
+# ----------------------------------------------------------------------------
+# Power ratios
+# ----------------------------------------------------------------------------
+
+# The activity windows come from power-activity (tools/power.mk), which
+# writes POWER_DIR/RUN.saif and the names that it made plain.
+POWER_DIR  ?= build/checks/power
+POWER_SPEF ?= $(FINAL_SPEF)
+
+# power_run RUN: SS power of one window
+power_run = MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_LEFS='$(CHECK_LEFS)' \
+	MULLAN_NETLIST=$(FINAL_NETLIST) MULLAN_TOP=$(TOP) MULLAN_SPEF=$(POWER_SPEF) \
+	MULLAN_SDC=constraints/mullan_rxe_func.sdc MULLAN_NAMES=$(POWER_DIR)/names.txt \
+	MULLAN_SAIF=$(POWER_DIR)/$(1).saif MULLAN_SCOPE=mullan_rxe_tb/dut MULLAN_REPORT=$(POWER_DIR)/$(1).power \
+	$(OPENROAD) -no_splash -exit -threads 1 scripts/power_runs.tcl > $(POWER_DIR)/$(1).power.log 2>&1 \
+	|| { tail -n 3 $(POWER_DIR)/$(1).power.log; exit 1; }
+
+power-ratio: power-activity
+	@( $(call power_run,idle) ) & ( $(call power_run,quarter) ) & ( $(call power_run,workload) ) & wait
+	$(PYTHON) scripts/power_ratio.py --idle $(POWER_DIR)/idle.power --quarter $(POWER_DIR)/quarter.power \
+	  --full $(POWER_DIR)/workload.power
