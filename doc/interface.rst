@@ -370,7 +370,7 @@ address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
                                        [4] pdu_stale
    0x064   RD_TCP_SEQ   RO    0        expected TCP sequence number of the next segment
    0x068   RD_RSEQ_LO   RO    0        record sequence number; in TRACK the count from the candidate,
-                                       plus RSEQ once a confirm is pending
+                                       plus RSEQ once a confirm is pending; 0 in OFF and SEARCH
    0x06C   RD_RSEQ_HI   RO    0        bits [63:32] of the above
    0x070   RD_CAND_SEQ  RO    0        candidate's TCP sequence number
    ======= ============ ===== ======== =============================================================
@@ -403,8 +403,8 @@ ignored. The commands are listed below.
                              header, and the PDU position is sought at PDU_SEQ.
    2      TEARDOWN  held     The state becomes OFF.
    3      CONFIRM   held     As in section 5.4. Rejected unless it matches.
-   4      REKEY     direct   KEY, SUBKEY and IV are loaded. State is unchanged.
-   5      READ      direct   RD_STATE to RD_CAND_SEQ are loaded with the connection's state.
+   4      REKEY     held     KEY, SUBKEY and IV are loaded. State is unchanged.
+   5      READ      held     RD_STATE to RD_CAND_SEQ are loaded with the connection's state.
    others .         .        Rejected (STATUS.error).
    ====== ========= ======== ======================================================================
 
@@ -430,6 +430,9 @@ With segments of 64 bytes or more on any mix of connections, records of at
 least 24 bytes (seven bytes of content) and ``m_axis_tready`` high, the
 engine accepts on average at least 16 bytes every 5 cycles. The one
 exception is an unbroken run of 38-byte records (16 bytes of content),
-whose four GHASH folds take 12 cycles, or 5.05 cycles per 16 bytes. With an empty
-engine and ``m_axis_tready`` high, the beats that an ingress beat produces
-leave within 32 cycles of its acceptance.
+whose four GHASH folds take 12 cycles, or 5.05 cycles per 16 bytes.
+
+With an empty engine and ``m_axis_tready`` high, the beats that the first
+ingress beat of a segment produces leave within 32 cycles of its
+acceptance. Later beats of the same segment can wait longer, because they
+share the keystream ring with the segment's earlier blocks.
