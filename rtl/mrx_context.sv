@@ -792,8 +792,18 @@ module mrx_context #(
   logic        confirm_in_header;
   logic [15:0] rebased_low;
   logic [63:0] rebased_count;
+  logic [63:0] confirm_rseq;
 
-  assign rebased_low = record1_q[15:0] - work_rseq - ((record1_q[93:79] == '0) ? 16'd2 : 16'd1);
+  // Both sums are taken in the read state, where record1_q has settled at
+  // least one cycle before the modify state, to keep the adders off the
+  // modify cycle.
+  always_ff @(posedge clk) begin
+    if (sequence_state == SeqRead) begin
+      rebased_low <= record1_q[15:0] - work_rseq - ((record1_q[93:79] == '0) ? 16'd2 : 16'd1);
+      confirm_rseq <= record1_q[63:0] + cmd_rseq;
+    end
+  end
+
   assign rebased_count = {{48{rebased_low[15]}}, rebased_low};
   assign confirm_in_header = (record1_q[93:79] == '0) & (record1_q[66:64] != 3'd0);
 
@@ -823,7 +833,7 @@ module mrx_context #(
         record1_q <= {StateOff, record1_q[125:94], 94'h0};
       end else if (work_opcode == OpConfirm) begin
         // armed at once, unless a header is under way
-        record1_q <= {record1_q[127:79], 1'b1, ~confirm_in_header, record1_q[76:64], record1_q[63:0] + cmd_rseq};
+        record1_q <= {record1_q[127:79], 1'b1, ~confirm_in_header, record1_q[76:64], confirm_rseq};
       end
     end
   end

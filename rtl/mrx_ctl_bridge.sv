@@ -146,8 +146,11 @@ module mrx_ctl_bridge (
   logic abandon;
   logic busy_core;
 
+  // The core raises cmd_done no earlier than the cycle after it accepted the
+  // command, so executing is already set then. Leaving cmd_ready out keeps
+  // the in-flight table of the core off the enables of the results.
   assign abort = rst | core_reset;
-  assign complete = ~abort & cmd_done & ((cmd_valid & cmd_ready) | executing);
+  assign complete = ~abort & cmd_done & executing;
   assign abandon = abort & (command_start | cmd_valid | executing);
   assign busy_core = cmd_valid | executing;
 

@@ -400,7 +400,10 @@ module mrx_ghash #(
   // multiplier, unless the next segment's Y has already been fetched.
   assign hash_now = (multiply_done & ~fetched) ? product : hash;
 
-  assign fold_forward = fold_valid & (fold_conn == op_conn);
+  // op_conn == fold_conn, kept as a register
+  logic same_conn;
+
+  assign fold_forward = fold_valid & same_conn;
   assign folding = (op_kind == OpHeader) | (op_kind == OpBlock) | (op_kind == OpLength);
 
   // Y of a fold that ends this cycle and closes a segment goes out now
@@ -475,6 +478,25 @@ module mrx_ghash #(
     if (load_now) begin
       fold_conn <= op_conn;
     end
+  end
+
+  // The compares are made on the registers, so that the late operation
+  // write and load only select among them.
+  logic op_write_enable;
+  logic pack_is_op;
+  logic pack_is_fold;
+
+  assign op_write_enable = step_go & (step_emits | emit_flush);
+  assign pack_is_op = (pack_conn == op_conn);
+  assign pack_is_fold = (pack_conn == fold_conn);
+
+  always_ff @(posedge clk) begin
+    case ({op_write_enable, load_now})
+      2'b11: same_conn <= pack_is_op;
+      2'b10: same_conn <= pack_is_fold;
+      2'b01: same_conn <= 1'b1;
+      default: same_conn <= (op_conn == fold_conn);
+    endcase
   end
 
   always_ff @(posedge clk) begin

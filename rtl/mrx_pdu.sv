@@ -16,14 +16,20 @@
 // header region and the start of the data region. A record with both takes
 // two cycles in the CRC stage, which happens about once a PDU.
 //
-// The connection's context is read when its segment reaches the head of the
-// input queue and written back when the segment's last step leaves the CRC
-// stage. A segment of the connection that the step engine holds takes the
-// state from the engine's registers and the CRC stage's register.
+// The connection of each segment is queued as the segment enters the record
+// tracker, and the next segment's context is read into a buffer before its
+// first beat arrives. A write-back issued after that read also goes into the
+// buffer. The engine is loaded from the buffer between segments. A segment of
+// the connection that the engine last held takes the engine's registers and
+// the CRC stage's register instead. The context is written back when the
+// segment's last step leaves the CRC stage.
 
 module mrx_pdu (
   input  logic         clk,
   input  logic         rst,
+
+  input  logic         ahead_push,
+  input  logic [7:0]   ahead_conn,
 
   input  logic         pt_valid,
   output logic         pt_ready,
@@ -93,6 +99,7 @@ module mrx_pdu (
     logic [2:0]  first;
     logic [2:0]  last;
     logic [31:0] first_seq;
+    logic [31:0] target_offset;
     logic        lose;
     logic        rec_end;
     logic [2:0]  rec_end_pos;
@@ -172,13 +179,28 @@ module mrx_pdu (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Engine and buffer registers
+  // --------------------------------------------------------------------------
+
+  state_t       state;
+  logic [7:0]   state_conn;
+  logic         state_usable;
+  logic         buffer_valid;
+  logic [7:0]   buffer_conn;
+  logic [164:0] buffer_data;
+  logic         target_known;
+  logic [31:0]  target_value;
+
+  // --------------------------------------------------------------------------
   // Input queue
   // --------------------------------------------------------------------------
 
   // Two entries, so that pt_ready comes from a register.
   entry_t slot [2];
   logic   slot_valid [2];
+  logic   slot_target_known [2];
   entry_t arriving;
+  logic   arriving_target_known;
   logic   pt_take;
   logic   head_pop;
   logic [7:0] content;
@@ -215,6 +237,22 @@ module mrx_pdu (
   assign arriving.rec_end_pos = pt_rec_end_pos;
   assign arriving.tag_status = pt_tag_status;
 
+  // Offset of the seek target from byte 0 of the beat. The target changes
+  // only by a command, so the engine's copy and the buffer's agree.
+  always_comb begin
+    target_known = 1'b0;
+    target_value = buffer_data[32:1];
+    if (state_usable & (state_conn == pt_conn)) begin
+      target_known = 1'b1;
+      target_value = state.target;
+    end else if (buffer_valid & (buffer_conn == pt_conn)) begin
+      target_known = 1'b1;
+    end
+  end
+
+  assign arriving.target_offset = target_value - pt_seq;
+  assign arriving_target_known = target_known & ~(pdu_inval_valid & (pdu_inval_conn == pt_conn));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid[0] <= 1'b0;
@@ -242,6 +280,21 @@ module mrx_pdu (
     end
   end
 
+  // a command clears the offsets of every queued beat
+  always_ff @(posedge clk) begin
+    if (pdu_inval_valid) begin
+      slot_target_known[0] <= 1'b0;
+      slot_target_known[1] <= 1'b0;
+    end else begin
+      if (head_pop ? (slot_valid[1] | pt_take) : (pt_take & ~slot_valid[0])) begin
+        slot_target_known[0] <= (head_pop & slot_valid[1]) ? slot_target_known[1] : arriving_target_known;
+      end
+      if (pt_take & slot_valid[0] & ~(head_pop & ~slot_valid[1])) begin
+        slot_target_known[1] <= arriving_target_known;
+      end
+    end
+  end
+
   entry_t head;
   logic   head_valid;
 
@@ -252,9 +305,6 @@ module mrx_pdu (
   // Step engine state
   // --------------------------------------------------------------------------
 
-  state_t      state;
-  logic [7:0]  state_conn;
-  logic        state_usable;
   logic        head_started;
   logic [2:0]  head_position;
   logic        head_lost;
@@ -270,53 +320,168 @@ module mrx_pdu (
   logic        gather_data_check;
   logic        gather_data_run;
 
-  // --------------------------------------------------------------------------
-  // Context fetch
-  // --------------------------------------------------------------------------
-
-  // The read waits while a write-back of the same connection is still in the
-  // CRC stage or the write register, and never shares a cycle with a write.
-  logic        forward;
-  logic        fetch_needed;
-  logic [7:0]  fetch_conn;
-  logic        fetch_busy;
-  logic [1:0]  fetch_wait;
-  logic [7:0]  fetch_conn_held;
-  logic        fetch_blocked;
-  logic        fetch_arrived;
+  logic        step_now;
+  logic        step_done;
+  logic        head_done;
   logic        record_valid;
   logic        record_write_back;
   logic [7:0]  record_conn;
   logic        write_valid;
 
-  assign forward = state_usable & (head.conn == state_conn);
-  assign fetch_conn = head_valid ? head.conn : pt_conn;
-  assign fetch_needed = head_valid ? (head.seg_first & ~head_started & ~forward)
-                                   : (pt_valid & pt_seg_first & ~(state_usable & (pt_conn == state_conn)));
-  assign fetch_blocked = write_valid | (record_valid & record_write_back & (record_conn == fetch_conn));
-  assign pdu_rd_valid = fetch_needed & ~fetch_busy & ~fetch_blocked;
-  assign pdu_rd_conn = fetch_conn;
-  assign fetch_arrived = fetch_wait[1];
+  // --------------------------------------------------------------------------
+  // Segments ahead
+  // --------------------------------------------------------------------------
+
+  // Connections of the segments between the record tracker and the first step
+  // of their first beat, oldest first. Once the queue has been full, new
+  // segments are only counted until it has drained, so that its order holds,
+  // and a counted segment's context is read when its first beat is the head.
+  localparam int AHEAD_DEPTH = 8;
+
+  logic [7:0] ahead_queue [AHEAD_DEPTH];
+  logic [2:0] ahead_read;
+  logic [2:0] ahead_write;
+  logic [3:0] ahead_count;
+  logic [5:0] ahead_counted;
+  logic       ahead_store;
+  logic       ahead_take;
+  logic       ahead_skip;
+  logic       ahead_drop;
+  logic       segment_begin;
+
+  assign segment_begin = step_now & head.seg_first & ~head_started;
+  assign ahead_store = ahead_push & (ahead_counted == '0) & (ahead_count != 4'(AHEAD_DEPTH));
+  assign ahead_take = segment_begin & (ahead_count != '0);
+  assign ahead_skip = ahead_push & ~ahead_store;
+  assign ahead_drop = segment_begin & ~ahead_take & (ahead_counted != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_busy <= 1'b0;
-      fetch_wait <= 2'b00;
+      ahead_read <= '0;
+      ahead_write <= '0;
+      ahead_count <= '0;
+      ahead_counted <= '0;
     end else begin
-      fetch_wait <= {fetch_wait[0], pdu_rd_valid};
-      if (pdu_rd_valid) begin
-        fetch_busy <= 1'b1;
-      end else if (fetch_arrived) begin
-        fetch_busy <= 1'b0;
+      if (ahead_store) begin
+        ahead_write <= ahead_write + 3'd1;
+      end
+      if (ahead_take) begin
+        ahead_read <= ahead_read + 3'd1;
+      end
+      ahead_count <= ahead_count + 4'(ahead_store) - 4'(ahead_take);
+      ahead_counted <= ahead_counted + 6'(ahead_skip) - 6'(ahead_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_store) begin
+      ahead_queue[ahead_write] <= ahead_conn;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Context buffer
+  // --------------------------------------------------------------------------
+
+  // The buffer serves the oldest segment that has not begun, or the one after
+  // it once the engine holds that segment's context (committed). The engine
+  // is loaded from the buffer only between segments.
+  logic        committed;
+  logic        state_open;
+  logic        target_valid;
+  logic [7:0]  target_conn;
+  logic        target_held;
+  logic        target_hazard;
+  logic        buffer_reading;
+  logic        buffer_snooped;
+  logic [1:0]  read_wait;
+  logic        read_arrived;
+  logic        snoop;
+  logic        buffer_drop;
+  logic        load;
+  logic        forward;
+
+  always_comb begin
+    target_valid = 1'b0;
+    target_conn = ahead_queue[ahead_read];
+    if (ahead_count != '0) begin
+      if (~committed) begin
+        target_valid = 1'b1;
+      end else begin
+        target_valid = (ahead_count > 4'd1);
+        target_conn = ahead_queue[ahead_read + 3'd1];
+      end
+    end else if ((ahead_counted != '0) & ~committed) begin
+      target_valid = head_valid & head.seg_first & ~head_started;
+      target_conn = head.conn;
+    end
+  end
+
+  assign target_held = state_usable & (state_conn == target_conn);
+  assign target_hazard = (write_valid & (pdu_wr_conn == target_conn))
+                       | (record_valid & record_write_back & (record_conn == target_conn))
+                       | (pdu_inval_valid & (pdu_inval_conn == target_conn));
+
+  // one read in flight, never in a cycle with a write
+  assign pdu_rd_valid = target_valid & ~target_held & ~buffer_valid & ~buffer_reading & (read_wait == 2'b00)
+                      & ~write_valid & ~(pdu_inval_valid & (pdu_inval_conn == target_conn));
+  assign pdu_rd_conn = target_conn;
+  assign read_arrived = read_wait[1];
+
+  assign snoop = write_valid & (pdu_wr_conn == buffer_conn) & (buffer_valid | buffer_reading);
+  assign buffer_drop = (buffer_valid | buffer_reading)
+                     & (~target_valid | (buffer_conn != target_conn)
+                        | (pdu_inval_valid & (pdu_inval_conn == buffer_conn)));
+  assign load = ~committed & ~state_open & target_valid & buffer_valid & (buffer_conn == target_conn)
+              & ~target_held & ~target_hazard;
+  assign forward = state_usable & (head.conn == state_conn);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= 1'b0;
+      buffer_reading <= 1'b0;
+      buffer_snooped <= 1'b0;
+      read_wait <= 2'b00;
+    end else begin
+      read_wait <= {read_wait[0], pdu_rd_valid};
+      buffer_snooped <= ~pdu_rd_valid & (buffer_snooped | snoop);
+      if (load | buffer_drop) begin
+        buffer_valid <= 1'b0;
+        buffer_reading <= 1'b0;
+      end else if (pdu_rd_valid) begin
+        buffer_reading <= 1'b1;
+      end else if (buffer_reading & read_arrived) begin
+        buffer_reading <= 1'b0;
+        buffer_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pdu_rd_valid) begin
-      fetch_conn_held <= fetch_conn;
+      buffer_conn <= target_conn;
     end
   end
+
+  // a write-back issued after the read replaces the read data
+  always_ff @(posedge clk) begin
+    if (snoop) begin
+      buffer_data <= pdu_wr_data[164:0];
+    end else if (buffer_reading & read_arrived & ~buffer_snooped) begin
+      buffer_data <= pdu_rd_data[164:0];
+    end
+  end
+
+  // A gap on the first beat clears the position as the context is loaded, or
+  // as the beat arrives behind a loaded context, to keep the step free.
+  logic lose_arriving;
+  logic lose_at_load;
+  logic lose_on_arrival;
+
+  assign lose_arriving = ~head_valid & pt_take & pt_seg_first & pt_lose;
+  assign lose_at_load = (head_valid & head.seg_first & ~head_started & head.lose & ~head_lost) | lose_arriving;
+  assign lose_on_arrival = ~load & lose_arriving & ~state_open
+                         & (committed | (state_usable & (state_conn == pt_conn)));
 
   // --------------------------------------------------------------------------
   // Step
@@ -325,13 +490,11 @@ module mrx_pdu (
   logic        step_ready;
   logic        context_ready;
   logic        lose_now;
-  logic        step_now;
-  logic        head_done;
   logic        record_free;
 
   assign context_ready = ~head.seg_first | head_started | forward;
   assign lose_now = head.seg_first & ~head_started & head.lose & ~head_lost;
-  assign step_ready = head_valid & context_ready & ~fetch_busy;
+  assign step_ready = head_valid & context_ready;
   assign step_now = step_ready & ~lose_now & record_free;
 
   // fields of the current header
@@ -368,7 +531,6 @@ module mrx_pdu (
   logic [2:0]  position;
   logic [3:0]  available;
   logic [3:0]  count;
-  logic        step_done;
   logic        run_new;
   logic        run_unknown;
   logic [7:0]  run_type;
@@ -407,6 +569,14 @@ module mrx_pdu (
   logic        seek_hit;
   logic        seek_stale;
   logic [3:0]  seek_reach;
+  logic        seek_decide;
+  logic        quick_low;
+  logic        quick_hit;
+  logic        quick_stale;
+  logic [2:0]  quick_count;
+  logic        seek_found;
+  logic        seek_late;
+  logic [2:0]  seek_count;
 
   assign position = head_started ? head_position : head.first;
   assign available = {1'b0, head.last} - {1'b0, position} + 4'd1;
@@ -445,6 +615,21 @@ module mrx_pdu (
   assign seek_hit = (seek_distance[31:3] == '0) & (seek_reach <= {1'b0, head.last});
   assign seek_stale = ~state.seen & seek_distance[31] & (seek_distance[30:0] != '0);
 
+  // The queued offset of the target from byte 0 of the beat decides the seek
+  // in the beat's first step. The distance used above is offset - first.
+  assign quick_low = (head.target_offset[30:3] == '0);
+  assign quick_hit = quick_low & ~head.target_offset[31] & (head.target_offset[2:0] >= head.first)
+                   & (head.target_offset[2:0] <= head.last);
+  assign quick_stale = ~state.seen
+                     & ((quick_low & ~head.target_offset[31] & (head.target_offset[2:0] < head.first))
+                        | (head.target_offset[31] & ~(quick_low & (head.target_offset[2:0] <= head.first))));
+  assign quick_count = head.target_offset[2:0] - head.first;
+
+  assign seek_decide = slot_target_known[0] | seek_ready;
+  assign seek_found = slot_target_known[0] ? quick_hit : seek_hit;
+  assign seek_late = slot_target_known[0] ? quick_stale : seek_stale;
+  assign seek_count = slot_target_known[0] ? quick_count : seek_distance[2:0];
+
   always_comb begin
     state_next = state;
     count = 4'd0;
@@ -473,23 +658,23 @@ module mrx_pdu (
       run_unknown = 1'b1;
 
     end else if (~state.known) begin
-      // seek, in two cycles: distance first, then the decision
-      if (~seek_ready) begin
+      // without a queued offset, the distance takes a step of its own
+      if (~seek_decide) begin
         seek_start = 1'b1;
       end else begin
         state_next.seen = 1'b1;
         run_unknown = 1'b1;
-        if (seek_stale) begin
+        if (seek_late) begin
           state_next.seeking = 1'b0;
           state_next.stale = 1'b1;
           count = available;
           step_done = 1'b1;
-        end else if (seek_hit) begin
+        end else if (seek_found) begin
           state_next.seeking = 1'b0;
           state_next.known = 1'b1;
           state_next.checking = 1'b0;
           state_next.offset = '0;
-          count = {1'b0, seek_distance[2:0]};
+          count = {1'b0, seek_count};
           boundary_next = 1'b1;
         end else begin
           count = available;
@@ -628,6 +813,8 @@ module mrx_pdu (
   always_ff @(posedge clk) begin
     if (rst) begin
       state_usable <= 1'b0;
+      committed <= 1'b0;
+      state_open <= 1'b0;
       head_started <= 1'b0;
       head_lost <= 1'b0;
       seek_ready <= 1'b0;
@@ -638,16 +825,27 @@ module mrx_pdu (
       gather_data_check <= 1'b0;
       crc_load_pending <= 1'b0;
     end else begin
-      if (fetch_arrived) begin
+      if (load) begin
         state_usable <= 1'b1;
+        committed <= 1'b1;
         crc_load_pending <= 1'b1;
       end else begin
         if (pdu_inval_valid & (pdu_inval_conn == state_conn)) begin
           state_usable <= 1'b0;
+          committed <= 1'b0;
+        end
+        if (segment_begin) begin
+          committed <= 1'b0;
         end
         if (record_now) begin
           crc_load_pending <= 1'b0;
         end
+      end
+
+      if (head_done & head.seg_last) begin
+        state_open <= 1'b0;
+      end else if (segment_begin) begin
+        state_open <= 1'b1;
       end
 
       if (head_done) begin
@@ -670,16 +868,24 @@ module mrx_pdu (
         gather_header_check <= header_check_next;
         gather_data_check <= data_check_next;
       end
+      if ((load & lose_at_load) | lose_on_arrival) begin
+        head_lost <= 1'b1;
+      end
     end
   end
 
   // state of the connection in the engine
   always_ff @(posedge clk) begin
-    if (fetch_arrived) begin
-      state <= unpack_context(pdu_rd_data[132:0]);
-      state_conn <= fetch_conn_held;
-      crc_load_value <= pdu_rd_data[164:133];
-    end else if (step_ready & lose_now) begin
+    if (load) begin
+      state <= unpack_context(buffer_data[132:0]);
+      state_conn <= target_conn;
+      crc_load_value <= buffer_data[164:133];
+      if (lose_at_load) begin
+        state.known <= 1'b0;
+        state.seeking <= 1'b0;
+        state.checking <= 1'b0;
+      end
+    end else if ((step_ready & lose_now) | lose_on_arrival) begin
       state.known <= 1'b0;
       state.seeking <= 1'b0;
       state.checking <= 1'b0;
@@ -695,7 +901,7 @@ module mrx_pdu (
   end
 
   always_ff @(posedge clk) begin
-    if (step_now & seek_start) begin
+    if (head_valid) begin
       seek_distance <= state.target - head.first_seq;
     end
   end

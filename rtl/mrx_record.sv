@@ -45,6 +45,18 @@ module mrx_record (
   output logic [7:0]   report_conn,
   output logic [31:0]  report_seq,
 
+  // header search over the beat in hand
+  output logic [31:0]  search_window,
+  output logic [2:0]   search_window_count,
+  output logic [63:0]  search_data,
+  output logic [3:0]   search_start,
+  output logic [3:0]   search_count,
+  input  logic         search_found,
+  input  logic [2:0]   search_index,
+  input  logic [14:0]  search_length,
+  input  logic [31:0]  search_next_window,
+  input  logic [2:0]   search_next_count,
+
   // keystream request
   output logic         request_valid,
   input  logic         request_taken,
@@ -100,6 +112,7 @@ module mrx_record (
   logic [31:0] beat_seq;
   logic [3:0]  count;
   logic [3:0]  pointer;
+  logic [3:0]  available;
 
   // annotations gathered over the regions of the beat
   logic [23:0] classes;
@@ -138,7 +151,6 @@ module mrx_record (
   // ==========================================================================
 
   logic        confirm_take;
-  logic [3:0]  available;
   logic [2:0]  header_count;
   logic        header_good;
   logic [7:0]  header_high;
@@ -150,7 +162,6 @@ module mrx_record (
   assign header_high = aux[11:4];
   assign confirm = aux[14];
   assign armed = aux[13];
-  assign available = count - pointer;
 
   // A confirm is armed by the first record end or header end after it, and
   // the connection decrypts from the next header's first byte.
@@ -159,6 +170,7 @@ module mrx_record (
   // results of the region
   logic [23:0]  region_class;
   logic [3:0]   region_next;
+  logic [3:0]   region_left;
   logic [1:0]   next_state;
   logic [14:0]  next_remain;
   logic [14:0]  next_aux;
@@ -283,24 +295,12 @@ module mrx_record (
   // Search region
   // --------------------------------------------------------------------------
 
-  logic        search_found;
-  logic [2:0]  search_index;
-  logic [14:0] search_length;
-  logic [31:0] search_window;
-  logic [2:0]  search_window_count;
-
-  mrx_resync u_resync (
-    .window            (rseq[31:0]),
-    .window_count      (rseq[34:32]),
-    .data              (data),
-    .start             (pointer),
-    .count             (count),
-    .found             (search_found),
-    .found_index       (search_index),
-    .found_length      (search_length),
-    .next_window       (search_window),
-    .next_window_count (search_window_count)
-  );
+  // The search itself is mrx_resync beside the tracker.
+  assign search_window = rseq[31:0];
+  assign search_window_count = rseq[34:32];
+  assign search_data = data;
+  assign search_start = pointer;
+  assign search_count = count;
 
   // --------------------------------------------------------------------------
   // Region decision
@@ -318,6 +318,7 @@ module mrx_record (
   always_comb begin
     region_class = '0;
     region_next = count;
+    region_left = '0;
     next_state = state;
     next_remain = remain;
     next_aux = aux;
@@ -344,6 +345,7 @@ module mrx_record (
     if (confirm_take) begin
       // a region of its own, without bytes
       region_next = pointer;
+      region_left = available;
       next_state = StateDecrypt;
       next_rseq = rseq + 64'd1;
       next_aux = '0;
@@ -356,6 +358,7 @@ module mrx_record (
         if (search_found) begin
           region_class = fill(pointer, {1'b0, search_index} + 4'd1, ClassRaw);
           region_next = {1'b0, search_index} + 4'd1;
+          region_left = count - {1'b0, search_index} - 4'd1;
           next_state = StateTrack;
           next_remain = search_length;
           next_aux = '0;
@@ -364,7 +367,7 @@ module mrx_record (
           found_candidate = 1'b1;
         end else begin
           region_class = fill(pointer, count, ClassRaw);
-          next_rseq = {29'h0, search_window_count, search_window};
+          next_rseq = {29'h0, search_next_count, search_next_window};
         end
       end
 
@@ -372,6 +375,7 @@ module mrx_record (
         if (remain != '0) begin
           // body bytes, classed by how many are left in the record
           region_next = pointer + body_count;
+          region_left = available - body_count;
           next_remain = remain - {11'h0, body_count};
           next_position = position + {11'h0, body_count};
           for (int index = 0; index < 8; index++) begin
@@ -429,12 +433,14 @@ module mrx_record (
         end else begin
           // record header
           region_next = pointer + header_take;
+          region_left = available - header_take;
           next_aux = {aux[14:13], 1'b0, length_high_kept, prefix_good, header_after};
           if (state == StateDecrypt) begin
             if (!prefix_good || (header_complete && !length_good)) begin
               // Back to the search from the header's first byte. Its bytes
               // in the previous beat of the segment leave raw too.
               region_next = pointer;
+              region_left = available;
               next_state = StateSearch;
               patch_previous = (header_count != 3'd0) & ~first;
               next_rseq = {29'h0, header_count, prefix_window};
@@ -486,7 +492,7 @@ module mrx_record (
   logic advance;
 
   assign request_busy = request_valid & ~request_taken;
-  assign beat_done = (region_next == count);
+  assign beat_done = (region_left == 4'd0);
   assign stall = (need_request & request_busy) | (beat_done & (beat_full | (first & segment_full)));
   assign advance = beat_valid & ~stall;
 
@@ -614,8 +620,10 @@ module mrx_record (
   always_ff @(posedge clk) begin
     if (taking) begin
       pointer <= '0;
+      available <= keep_count;
     end else if (advance) begin
       pointer <= region_next;
+      available <= region_left;
     end
   end
 
@@ -670,20 +678,30 @@ module mrx_record (
   // ==========================================================================
 
   // A forwarded segment may follow straight on the region that ends the
-  // previous one, so it starts from the values after this cycle.
+  // previous one, so it starts from the values after this cycle. A take
+  // with a beat in hand implies that the beat ends this cycle, so the
+  // selects below use beat_valid in place of advance and beat_done.
   logic [1:0]   held_state;
   logic [31:0]  held_expected;
   logic [14:0]  held_remain;
   logic [14:0]  held_aux;
   logic [14:0]  held_position;
   logic [63:0]  held_rseq;
+  logic [31:0]  segment_end;
+  logic         forward_gap;
+  logic         source_gap;
 
-  assign held_state = advance ? next_state : state;
-  assign held_remain = advance ? next_remain : remain;
-  assign held_aux = advance ? next_aux : aux;
-  assign held_position = advance ? next_position : position;
-  assign held_rseq = advance ? next_rseq : rseq;
-  assign held_expected = (advance & beat_done & last) ? beat_seq + {28'h0, count} : expected_seq;
+  assign segment_end = beat_seq + {28'h0, count};
+  assign held_state = beat_valid ? next_state : state;
+  assign held_remain = beat_valid ? next_remain : remain;
+  assign held_aux = beat_valid ? next_aux : aux;
+  assign held_position = beat_valid ? next_position : position;
+  assign held_rseq = beat_valid ? next_rseq : rseq;
+  assign held_expected = (beat_done & last) ? segment_end : expected_seq;
+
+  // The state never enters or leaves OFF inside a segment.
+  assign forward_gap = (state != StateOff) & (gate_seq != ((beat_valid & last) ? segment_end : expected_seq));
+  assign source_gap = (source_record1[127:126] != StateOff) & (gate_seq != source_record1[125:94]);
 
   // gap check on the loaded or forwarded context
   logic [1:0]   load_state;
@@ -696,12 +714,12 @@ module mrx_record (
   logic         load_continuing;
 
   assign load_state = loading ? source_record1[127:126] : held_state;
-  assign load_expected = loading ? source_record1[125:94] : held_expected;
+  assign load_expected = loading ? source_record1[125:94] : ((beat_valid & last) ? segment_end : expected_seq);
   assign load_remain = loading ? source_record1[93:79] : held_remain;
   assign load_aux = loading ? source_record1[78:64] : held_aux;
   assign load_position = loading ? source_record1[78:64] - source_record1[93:79] : held_position;
   assign load_rseq = loading ? source_record1[63:0] : held_rseq;
-  assign gap = (load_state != StateOff) & (gate_seq != load_expected);
+  assign gap = loading ? source_gap : forward_gap;
   assign load_continuing = (load_state == StateDecrypt) & ~gap & ((load_remain != '0) | (load_aux[2:0] != 3'd0));
 
   always_ff @(posedge clk) begin
