@@ -212,12 +212,21 @@ clock tree and repair buffers.
    * - total estimate
      - 36,100
      - 43,700
-   * - cells after the first synthesis run
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+   * - cells after the first synthesis (registers)
+     - 57,177 (12,999)
+     - 65,782 (13,625)
 
-Scan, the clock tree and repair add 15 to 25%, which gives about 52,000 placed
-instances at N = 3. N = 3 is also the value nearest 50,000 instances.
+The first synthesis of the complete RTL (commit 1c766a7, at SS with
+registers kept by name) gave the counts in the last row. The estimate
+left out the registers that synthesis keeps for the equivalence checks
+and the forwarding registers of each unit, so both counts are about 50%
+above it. N = 2 is the value nearer 50,000 instances, but at N = 2 the
+ring delivers a block every 5 cycles with no room for the recomputed cut
+block and E(K, J0), and the datapath measured 6.13 cycles per 16 bytes on
+64-byte segments of two alternating connections, against the limit of 5.0.
+N = 3 is therefore the only value that meets the throughput goal, and
+ROUND_UNITS is 3. Scan, the clock tree and repair add about 10% more
+(72,961 cells after placement in layout run 006).
 
 4.4 Measured figure
 -------------------
