@@ -695,7 +695,7 @@ class Engine:
                 rseq_mask = 0
         else:
             number = 0
-            rseq_mask = 0
+            rseq_mask = MASK32
         values["RD_RSEQ_LO"] = (number & MASK32, rseq_mask)
         values["RD_RSEQ_HI"] = ((number >> 32) & MASK32, rseq_mask)
 

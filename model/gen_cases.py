@@ -54,6 +54,16 @@ def alternate(scenario, senders, size=64, limit=None, **options):
                     return
 
 
+def send_alone(scenario, conn, seq, data, **options):
+    """A latency-marked segment on an empty engine. Its beats are held until
+    every beat before them has left, because draining alone does not stop the
+    ingress driver."""
+    scenario.drain()
+    scenario.new_gate()
+    scenario.release()
+    scenario.send(conn, seq, data, latency=True, **options)
+
+
 def random_sizes(rng, total, low, high):
     sizes = []
     while total > 0:
@@ -765,6 +775,67 @@ def types(directory):
         scenario.drain()
         assert context.state == engine.DECRYPT
         scenario.read_state(b.conn)
+
+    # a record of inner type 21 on a connection whose number differs from a
+    # streaming one in bit 6 only, with bit 15 of the record sequence clear
+    x = Sender(20, rng, rseq=0x3A0000F0)
+    y = Sender(84, rng)
+    x.add_records([200, 100])
+    x.add_record(content=bytes([1, 0]), inner_type=21)
+    x.add_records([250, 100, 300, 200])
+    y.add_records([900, 300, 900])
+    scenario.setup(x)
+    scenario.setup(y)
+    alternate(scenario, [x, y], size=48)
+    scenario.drain()
+    context = scenario.model.connections[x.conn]
+    assert context.state == engine.TRACK and context.count > 0
+    scenario.read_state(x.conn)
+    scenario.check_candidates()
+    x.add_records([300, 200])
+    confirm_candidate(scenario, x)
+    alternate(scenario, [x, y], size=48)
+    scenario.drain()
+    assert context.state == engine.DECRYPT
+    scenario.read_state(x.conn)
+
+    # READ and TEARDOWN written just after the segment that ends a record of
+    # inner type 21, while that segment is still in the engine
+    for conn, opcode in ((22, engine.READ), (23, engine.TEARDOWN)):
+        z = Sender(conn, rng)
+        z.add_records([100])
+        z.add_record(content=bytes([1, 0]), inner_type=21)
+        z.add_records([200, 150])
+        scenario.setup(z)
+        seq, data = z.take(z.available() - 100)
+        scenario.send(z.conn, seq, data)
+        if opcode == engine.READ:
+            scenario.read_state(z.conn)
+        else:
+            scenario.command(opcode, z.conn)
+        seq, data = z.take(100)
+        scenario.send(z.conn, seq, data)
+        scenario.drain()
+        scenario.read_state(z.conn)
+        scenario.check_candidates()
+
+    # an implausible header in TRACK: back to SEARCH after its fifth byte
+    w = Sender(24, rng)
+    w.add_records([200, 150, 300, 250, 200])
+    scenario.setup(w)
+    seq, data = w.take(64)
+    scenario.send(w.conn, seq, data)
+    w.skip(100)
+    headers = sorted((h - w.stream_seq) & MASK32 for h in w.header_seqs
+                     if ((h - w.stream_seq) & MASK32) < len(w.stream))
+    w.stream[headers[1]] = 0x16
+    third = (w.stream_seq + headers[2]) & MASK32
+    scenario.send_stream(w, [48] * ((w.available() + 47) // 48))
+    scenario.drain()
+    context = scenario.model.connections[w.conn]
+    assert context.state == engine.TRACK and context.candidate_seq == third
+    scenario.read_state(w.conn)
+    scenario.check_candidates()
     return scenario
 
 
@@ -889,6 +960,36 @@ def commands(directory):
     scenario.drain()
     scenario.read_state(c.conn)
     scenario.irq()
+
+    # READ and REKEY while m_axis_tready is low and the connection's last
+    # segment, which holds two whole records, is still in the engine. READ
+    # reflects the whole segment, and REKEY leaves it to the old key.
+    for opcode in (engine.READ, engine.REKEY):
+        d.add_records([20, 20])
+        scenario.tready(TREADY_LOW)
+        seq, data = d.take(d.available())
+        scenario.send(d.conn, seq, data)
+        scenario.wait_sent()
+        scenario.wait(300)
+        if opcode == engine.REKEY:
+            d.rekey(rseq=d.records.rseq)
+            scenario.load_keys(d.key, d.subkey, d.iv)
+        scenario.write(A["CMD"], opcode | (d.conn << 8), model=False)
+        scenario.model.command(opcode, d.conn)
+        gate = scenario.hold(d.conn)
+        scenario.wait(300)
+        scenario.tready(TREADY_HIGH)
+        scenario.poll()
+        scenario.release(gate)
+        if opcode == engine.READ:
+            for name in ("RD_STATE", "RD_TCP_SEQ", "RD_RSEQ_LO", "RD_RSEQ_HI", "RD_CAND_SEQ"):
+                scenario.read_name(name)
+    d.add_records([300, 100])
+    alternate(scenario, [d])
+    scenario.drain()
+    ends = [beat.tag_status for beat in scenario.expected if beat.kind == "end" and beat.conn == d.conn]
+    assert ends[-6:] == [1] * 6 and scenario.model.connections[d.conn].state == engine.DECRYPT
+    scenario.read_state(d.conn)
     return scenario
 
 
@@ -933,18 +1034,15 @@ def backpressure(directory):
 
     # latency on an empty engine, one beat at a time and then a whole segment
     seq, data = a.take(64)
-    scenario.send(a.conn, seq, data, gaps=[40] * 8, latency=True)
-    scenario.drain()
+    send_alone(scenario, a.conn, seq, data, gaps=[40] * 8)
     seq, data = a.take(64)
-    scenario.send(a.conn, seq, data, latency=True)
-    scenario.drain()
+    send_alone(scenario, a.conn, seq, data)
     seq, data = b.take(61)
-    scenario.send(b.conn, seq, data, latency=True)
-    scenario.drain()
+    send_alone(scenario, b.conn, seq, data)
     c = Sender(42, rng)
     c.add_records([50])
     seq, data = c.take(30)
-    scenario.send(c.conn, seq, data, latency=True)
+    send_alone(scenario, c.conn, seq, data)
     scenario.drain()
 
     # random m_axis_tready and source gaps

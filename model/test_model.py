@@ -250,6 +250,20 @@ class EngineModel(unittest.TestCase):
         values = model.read_state(context)
         self.assertEqual((values["RD_RSEQ_LO"][0], values["RD_RSEQ_HI"][0]), (7, 5))
 
+    def test_rseq_zero_in_search_and_off(self):
+        sender = traffic.RecordSender(self.key, self.iv, 9)
+        stream = sender.record(bytes(30)) + sender.record(bytes(30))
+        model = engine.Engine()
+        self.setup_connection(model, 6, 0, 5, 9)
+        model.process_segment(6, 0, stream[:60])
+        context = model.connections[6]
+        model.process_segment(6, 1000, bytes(20))
+        self.assertEqual(context.state, engine.SEARCH)
+        for name in ("RD_RSEQ_LO", "RD_RSEQ_HI"):
+            self.assertEqual(model.read_state(context)[name], (0, 0xFFFFFFFF))
+        model.command(engine.TEARDOWN, 6)
+        self.assertEqual(model.read_state(context)["RD_RSEQ_LO"], (0, 0xFFFFFFFF))
+
     def test_implausible_header_across_beats(self):
         sender = traffic.RecordSender(self.key, self.iv, 0)
         first = sender.record(bytes(15))

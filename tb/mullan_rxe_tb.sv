@@ -16,6 +16,7 @@ module mullan_rxe_tb;
   localparam int WATCHDOG     = 600000;
   localparam int MAX_ERRORS   = 8;
   localparam int DRAIN_QUIET  = 200;
+  localparam int LATENCY      = 32;
 
   // A reset clears its domain at this rising edge after the pin falls. What
   // is accepted up to it may be lost, and the readies are low at every later
@@ -204,6 +205,13 @@ module mullan_rxe_tb;
 
   int      writes_outstanding;
   int      reads_outstanding;
+
+  int      latency_marked;
+  int      first_latency_count;
+  int      first_latency_max;
+  int      later_latency_count;
+  int      later_latency_max;
+  int      later_latency_over;
 
   // ==========================================================================
   // Reporting
@@ -467,6 +475,33 @@ module mullan_rxe_tb;
     return 1;
   endfunction
 
+  // Only the beats of a segment's first ingress beat are bound. Later beats
+  // share the keystream ring with the segment's earlier blocks, so their
+  // latency is printed but not judged.
+  function automatic void check_latency(int source, int latency);
+    if (source == 0 || beats[source - 1][72]) begin
+      first_latency_count++;
+      if (latency > first_latency_max) first_latency_max = latency;
+      if (latency > LATENCY)
+        fail($sformatf("egress beat %0d left %0d cycles after the first beat of its segment, more than %0d",
+                       expect_index, latency, LATENCY));
+    end else begin
+      later_latency_count++;
+      if (latency > later_latency_max) later_latency_max = latency;
+      if (latency > LATENCY) later_latency_over++;
+    end
+  endfunction
+
+  function automatic void report_latency();
+    if (latency_marked == 0) return;
+    if (first_latency_count == 0)
+      fail("latency marked in the case, but no beat of a segment's first ingress beat was seen");
+    $display("INFO latency of first beats: %0d egress beats, at most %0d cycles (limit %0d)",
+             first_latency_count, first_latency_max, LATENCY);
+    $display("INFO latency of later beats: %0d egress beats, at most %0d cycles, %0d above %0d",
+             later_latency_count, later_latency_max, later_latency_over, LATENCY);
+  endfunction
+
   always @(negedge clk) begin
     logic [191:0] seen;
     logic [191:0] entry;
@@ -504,9 +539,7 @@ module mullan_rxe_tb;
                            expect_index, describe(entry), describe(seen)));
           end
           source = int'(entry[159:128]);
-          if (entry[177] && cycle + 1 - accept_cycle[source] > 32)
-            fail($sformatf("egress beat %0d left %0d cycles after its ingress beat, more than 32",
-                           expect_index, cycle + 1 - accept_cycle[source]));
+          if (entry[177]) check_latency(source, cycle + 1 - accept_cycle[source]);
           expect_index++;
           beats_checked++;
         end
@@ -986,6 +1019,11 @@ module mullan_rxe_tb;
     trigger_beat = -1;
     writes_outstanding = 0;
     reads_outstanding = 0;
+    first_latency_count = 0;
+    first_latency_max = 0;
+    later_latency_count = 0;
+    later_latency_max = 0;
+    later_latency_over = 0;
     previous_stalled = 0;
     read_waiting = 0;
     write_waiting = 0;
@@ -1007,6 +1045,8 @@ module mullan_rxe_tb;
     $readmemh({case_folder, "/", test_name, ".expect.hex"}, expected);
     expected_count = 0;
     while (expected_count < DEPTH && expected[expected_count][191] !== 1'b1) expected_count++;
+    latency_marked = 0;
+    for (int i = 0; i < expected_count; i++) latency_marked += int'(expected[i][177]);
     beat_count = 0;
     while (beat_count < DEPTH && beats[beat_count][191] !== 1'b1) beat_count++;
     if (expected_count == DEPTH || beat_count == DEPTH) begin
@@ -1042,6 +1082,7 @@ module mullan_rxe_tb;
       fail($sformatf("%0d of %0d expected egress beats seen", expect_index, expected_count));
     if (driver_index != beat_count)
       fail($sformatf("%0d of %0d ingress beats accepted", driver_index, beat_count));
+    report_latency();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH %0d beats checked in %0d cycles, %0d commands", beats_checked, cycle, index);

@@ -17,9 +17,9 @@ cases:
 
 # The committed cases must be what the generator writes today.
 cases-check:
-	rm -rf build/tb/cases && mkdir -p build/tb/cases
-	$(PYTHON) model/gen_cases.py --out build/tb/cases > /dev/null
-	for file in build/tb/cases/*.hex; do \
+	rm -rf $(SIM_DIR)/cases && mkdir -p $(SIM_DIR)/cases
+	$(PYTHON) model/gen_cases.py --out $(SIM_DIR)/cases > /dev/null
+	for file in $(SIM_DIR)/cases/*.hex; do \
 	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "stale case: $$(basename $$file)"; exit 1; }; \
 	done
 	@echo "cases up to date"
