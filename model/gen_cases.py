@@ -129,9 +129,13 @@ def idle(directory):
         scenario.setup(sender)
     alternate(scenario, senders, limit=9)
     scenario.drain(64)
+
+    # later segments wait behind a gate, so the window carries no traffic
+    scenario.new_gate()
     scenario.mark("idle_start")
     scenario.wait(4000)
     scenario.mark("idle_end")
+    scenario.release()
     alternate(scenario, senders)
     scenario.drain()
     return scenario
