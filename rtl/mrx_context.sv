@@ -35,6 +35,7 @@ module mrx_context #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   output logic         core_reset,
   output logic         accept_enable,
 
@@ -807,7 +808,26 @@ module mrx_context #(
   assign rebased_count = {{48{rebased_low[15]}}, rebased_low};
   assign confirm_in_header = (record1_q[93:79] == '0) & (record1_q[66:64] != 3'd0);
 
-  always_ff @(posedge clk) begin
+  // Synthesis infers no clock gate from the exact enables of the copies, so
+  // their clocks are gated explicitly on the capture and modify cycles.
+  logic record0_clk;
+  logic record1_clk;
+
+  mrx_clock_gate u_record0_gate (
+    .clk         (clk),
+    .enable      (captured[0] | (sequence_state == SeqModify)),
+    .test_enable (test_mode),
+    .gated_clk   (record0_clk)
+  );
+
+  mrx_clock_gate u_record1_gate (
+    .clk         (clk),
+    .enable      (captured[1] | (sequence_state == SeqModify)),
+    .test_enable (test_mode),
+    .gated_clk   (record1_clk)
+  );
+
+  always_ff @(posedge record0_clk) begin
     if (captured[0]) begin
       record0_q <= record0_rdata;
     end else if (sequence_state == SeqModify) begin
@@ -821,7 +841,7 @@ module mrx_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record1_clk) begin
     if (captured[1]) begin
       record1_q <= record1_rdata;
     end else if (sequence_state == SeqModify) begin

@@ -15,6 +15,7 @@
 module mrx_ctl_bridge (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         ctl_clk,
   input  logic         ctl_rst,
 
@@ -187,7 +188,18 @@ module mrx_ctl_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Synthesis infers no clock gate from the enable of the READ results, so
+  // their clock is gated explicitly at the end of every command.
+  logic result_clk;
+
+  mrx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (executing & cmd_done),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (complete & (cmd_opcode == OPCODE_READ)) begin
       result_state <= rd_state;
       result_tcp_seq <= rd_tcp_seq;

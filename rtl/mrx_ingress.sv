@@ -169,6 +169,11 @@ module mrx_ingress #(
   assign skid_push = input_valid & ~(bypass & gate_pop);
   assign skid_pop = gate_pop & ~bypass;
 
+  // The pointers move only with a beat in the input register or the buffer.
+  logic skid_active;
+
+  assign skid_active = input_valid | ~skid_empty;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_write <= '0;
@@ -176,7 +181,7 @@ module mrx_ingress #(
       skid_count <= '0;
       skid_valid <= '0;
       skid_early <= '0;
-    end else begin
+    end else if (skid_active) begin
       skid_count <= skid_count_next;
       if (skid_push) begin
         skid_write <= skid_write + 1'b1;
@@ -198,9 +203,12 @@ module mrx_ingress #(
     end
   end
 
+  // The entry at skid_write takes every beat of the input register, also one
+  // that passes straight to the gate. That entry is not valid then, and the
+  // enable stays clear of gate_pop, which comes too late for a clock gate.
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
     always_ff @(posedge clk) begin
-      if (skid_push && skid_write == SkidPointer'(entry)) begin
+      if (input_valid && skid_write == SkidPointer'(entry)) begin
         skid_data[entry] <= input_data;
         skid_keep[entry] <= input_keep;
         skid_last[entry] <= input_last;
@@ -257,6 +265,23 @@ module mrx_ingress #(
   logic [BeatPointer:0]   hash_count;
   logic [BeatPointer:0]   crypt_count;
 
+  // The tracker holds a beat from gate_pop until it pushes it, as its own
+  // beat_valid does. Only then, or with beats stored, can the pointers move.
+  logic tracker_busy;
+  logic beat_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracker_busy <= 1'b0;
+    end else if (gate_pop) begin
+      tracker_busy <= 1'b1;
+    end else if (beat_push) begin
+      tracker_busy <= 1'b0;
+    end
+  end
+
+  assign beat_active = tracker_busy | (hash_count != '0) | (crypt_count != '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_write <= '0;
@@ -264,7 +289,7 @@ module mrx_ingress #(
       crypt_read <= '0;
       hash_count <= '0;
       crypt_count <= '0;
-    end else begin
+    end else if (beat_active) begin
       if (beat_push) begin
         beat_write <= beat_write + 1'b1;
       end
@@ -367,6 +392,10 @@ module mrx_ingress #(
   logic [SegmentPointer:0]   hash_segment_count;
   logic [SegmentPointer:0]   crypt_segment_count;
 
+  logic segment_active;
+
+  assign segment_active = tracker_busy | (hash_segment_count != '0) | (crypt_segment_count != '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       segment_write <= '0;
@@ -374,7 +403,7 @@ module mrx_ingress #(
       crypt_segment_read <= '0;
       hash_segment_count <= '0;
       crypt_segment_count <= '0;
-    end else begin
+    end else if (segment_active) begin
       if (segment_push) begin
         segment_write <= segment_write + 1'b1;
       end

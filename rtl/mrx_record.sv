@@ -15,6 +15,7 @@
 module mrx_record (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   // gate, head of the skid buffer
   input  logic         gate_valid,
@@ -538,6 +539,24 @@ module mrx_record (
     end
   end
 
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Key and IV are written on loading, which depends on the tracker's stall
+  // and comes too late for an inferred gate. Their clock is gated explicitly
+  // by a wider enable made of registers, which is clear while the engine is
+  // idle. The beat and context registers stay on clk, because a later launch
+  // from behind a gate would make the enables of the beat FIFO late.
+  logic segment_clk;
+
+  mrx_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (gate_valid & gate_first),
+    .test_enable (test_mode),
+    .gated_clk   (segment_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (record_read) begin
       staged_conn <= gate_conn;
@@ -757,7 +776,7 @@ module mrx_record (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge segment_clk) begin
     if (loading) begin
       iv <= source_record0[127:32];
       key <= source_key;

@@ -186,6 +186,7 @@ module mullan_rxe #(
   mrx_ctl_bridge u_ctl_bridge (
     .clk             (clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .ctl_clk         (ctl_clk),
     .ctl_rst         (ctl_rst),
     .command_load    (command_load),
@@ -595,6 +596,7 @@ module mullan_rxe #(
   mrx_context u_context (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
     .core_reset         (core_reset),
     .accept_enable      (accept_enable),
     .cmd_valid          (cmd_valid),
@@ -737,6 +739,7 @@ module mullan_rxe #(
   mrx_record u_record (
     .clk                 (clk),
     .rst                 (rst),
+    .test_mode           (test_mode),
     .gate_valid          (gate_valid),
     .gate_pop            (gate_pop),
     .gate_data           (gate_data),
