@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan, placement and checks of mullan_rxe
+# ============================================================================
+
+TOP       := mullan_rxe
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC  := constraints/mullan_rxe_func.sdc
+SHIFT_SDC := constraints/mullan_rxe_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/mullan_rxe_common.sdc
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR  ?= build/flow
+VARIANT   ?= base
+FLOW_CONFIG ?= flow/config.mk
+THREADS   ?= 4
+PYTHON    ?= python3
+
+FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/$(VARIANT)
+FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(VARIANT)
+FLOW_LOGS    := $(FLOW_DIR)/logs/asap7/$(TOP)/$(VARIANT)
+PLAN_DIR     := $(FLOW_DIR)/plan/$(VARIANT)
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+
+comma := ,
+export FLOW_HOME ?= /opt/orfs/flow
+export MULLAN_ROOT := $(CURDIR)
+export MULLAN_NETLIST := $(abspath $(NETLIST))
+export MULLAN_PLAN := $(abspath $(PLAN_DIR))
+
+include tools/tools.mk
+-include tests/unit/unit.mk
+-include tb/tb.mk
+
+.PHONY: synth floorplan place timing ci-flow picture early test model signoff flow-inputs
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	$(synthesize)
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The netlist, SDC and floorplan scripts are copied only when their content
+# changes, so the flow redoes no stage whose inputs are the same.
+flow-inputs: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS) $(PLAN_DIR)
+	for file in $(NETLIST):1_2_yosys.v $(FUNC_SDC):1_2_yosys.sdc constraints/mullan_rxe_common.sdc:mullan_rxe_common.sdc; do \
+	  cmp -s $${file%%:*} $(FLOW_RESULTS)/$${file##*:} || cp $${file%%:*} $(FLOW_RESULTS)/$${file##*:}; \
+	done
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --config flow/config.mk --out $(PLAN_DIR) \
+	  $(if $(OUTLINE),--outline '$(OUTLINE)')
+
+floorplan: flow-inputs
+	$(layout) $(if $(OUTLINE),DIE_AREA='0 0 $(OUTLINE)' CORE_AREA='0 0 $(OUTLINE)') \
+	  $(abspath $(FLOW_RESULTS))/2_floorplan.odb
+	$(call write_def,2_floorplan)
+
+place: flow-inputs
+	$(layout) $(if $(OUTLINE),DIE_AREA='0 0 $(OUTLINE)' CORE_AREA='0 0 $(OUTLINE)') \
+	  $(abspath $(FLOW_RESULTS))/3_place.odb
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
+	             3_3_place_gp 3_4_place_resized 3_place; do \
+	  $(call write_def,$$stage) || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk \
+	  --netlist $(NETLIST)
+
+timing: $(FLOW_RESULTS)/3_place.odb
+	$(timing_report)
+	@grep -E '^(tns|wns|worst slack)|overflow' $(FLOW_DIR)/timing/$(VARIANT)/timing.log
+	$(PYTHON) scripts/paths_by_unit.py $(FLOW_DIR)/timing/$(VARIANT)/paths.json
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-flow: flow-inputs
+	$(layout) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
+	$(call write_def,3_3_place_gp)
+	$(layout_check) > $(FLOW_LOGS)/ci_checks.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/ci_checks.log; exit 1; }
+	@grep -E '^(CHECK|PASS|FAIL)' $(FLOW_LOGS)/ci_checks.log
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_3_place_gp.def --config flow/config.mk \
+	  --netlist $(NETLIST) --stage global
+	rm -rf $(FLOW_DIR)/equivalence/$(VARIANT) && mkdir -p $(FLOW_DIR)/equivalence/$(VARIANT)/in
+	$(call reference,$(FLOW_DIR)/equivalence/$(VARIANT)/in/reference.v) > $(FLOW_DIR)/equivalence/$(VARIANT)/reference.log 2>&1
+	$(PYTHON) scripts/strip_ports.py $(FLOW_RESULTS)/3_3_place_gp.v --ports scan_out \
+	  > $(FLOW_DIR)/equivalence/$(VARIANT)/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(FLOW_DIR)/equivalence/$(VARIANT)/in/hints
+	$(call equivalence_job,$(FLOW_DIR)/equivalence/$(VARIANT)/job.yaml)
+	$(call equivalence,$(FLOW_DIR)/equivalence/$(VARIANT))
+
+# ----------------------------------------------------------------------------
+# Picture and early sign-off
+# ----------------------------------------------------------------------------
+
+picture: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen MULLAN_DEF=$(abspath $<) MULLAN_PNG=$(abspath $(FLOW_DIR))/$(TOP)_$(VARIANT).png \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "picture: $(FLOW_DIR)/$(TOP)_$(VARIANT).png"
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early
+
+# ----------------------------------------------------------------------------
+# Filled in with the test bench and sign-off
+# ----------------------------------------------------------------------------
+
+test:
+	@echo "test: no CI test command is defined yet" >&2; exit 1
+
+model:
+	@echo "model: no protocol model is defined yet" >&2; exit 1
+
+signoff:
+	@echo "signoff: the sign-off run is not defined yet" >&2; exit 1

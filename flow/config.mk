@@ -1,0 +1,98 @@
+# ============================================================================
+# config.mk
+# Layout flow settings of mullan_rxe
+# ============================================================================
+
+export DESIGN_NAME     = mullan_rxe
+export DESIGN_NICKNAME = mullan_rxe
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+FLOW_SOURCE := $(MULLAN_ROOT)/flow
+KIT_DIR     := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(MULLAN_NETLIST)
+export SDC_FILE            = $(MULLAN_ROOT)/constraints/mullan_rxe_func.sdc
+export MULLAN_SDC          = $(SDC_FILE)
+
+# LVT first: it gives the flops, tie cells and clock buffers. SLVT is open
+# to repair. RVT is read for the clock gates that the RTL places and for
+# power recovery after closure.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+MACRO_NAMES := fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so ours overrides it.
+# DFFHQx4 has no scan twin, and latches, falling-edge and asynchronous
+# flops have no place in the design. RVT stays barred until power recovery
+# after closure.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+                                 *_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 1.4:1 at 52% of the first full synthesis, 10,114 um2 of cells and
+# 10,534 um2 of macros (flow/floorplan.py prints the derivation). Rows fill
+# the die, and the north edge puts the mirrored macros' pins on M4 tracks.
+export DIE_AREA  = 0 0 237.168 167.400
+export CORE_AREA = $(DIE_AREA)
+
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/dont_use.tcl
+
+export MACRO_PLACEMENT_TCL = $(MULLAN_PLAN)/macros.tcl
+export IO_CONSTRAINTS      = $(MULLAN_PLAN)/pins.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_SOURCE)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SOURCE)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SOURCE)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the SDC is read again after it and
+# repair runs from the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SOURCE)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# The flow does not track these hooks or this file, so the stages that read
+# them list them as inputs and are redone when one changes. A change here
+# redoes the whole layout.
+STAGE_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL)

@@ -1,0 +1,186 @@
+# ============================================================================
+# recover_power.tcl
+# RVT recovery of cells with setup slack after routing
+# ============================================================================
+
+# The kit's three flavours share footprints and pin shapes, so a swap
+# leaves the placement and the routes as they are. Clock tree cells keep
+# their flavour to hold insertion delay and skew where the tree builder
+# left them.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# Slack in the libraries' time unit (ps for the kit). A cell is swapped
+# when every pin has at least RECOVER_SLACK of setup slack. After the swap
+# no endpoint may fall below RECOVER_GUARD unless it started there.
+proc setting_or {name default} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+set slack_floor [setting_or RECOVER_SLACK 100]
+set guard       [setting_or RECOVER_GUARD 20]
+set passes      [setting_or RECOVER_PASSES 20]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted wires when the routes and rules are there, otherwise the global
+# route, so the slack seen here is the one the final report will see. The
+# extraction reaches timing only through a SPEF that is read back.
+if {[info exists ::env(RECOVER_SPEF_READ)]} {
+  puts "recover_power: parasitics as read"
+} elseif {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
+  if {[info exists ::env(RESULTS_DIR)]} {
+    set spef [file join $::env(RESULTS_DIR) recover_power.spef]
+  } else {
+    close [file tempfile spef .spef]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -global_routing
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Starting point
+# ----------------------------------------------------------------------------
+
+proc timing_summary {label} {
+  set setup [worst_slack -max]
+  set hold  [worst_slack -min]
+  set tns   [total_negative_slack -max]
+  puts [format "recover_power: %-8s setup WNS %9.2f  TNS %11.2f  hold WNS %8.2f" $label $setup $tns $hold]
+  return [list $setup $tns $hold]
+}
+
+# Every corner of the flow, or the one corner of a plain session
+proc power_summary {} {
+  if {[info exists ::env(CORNERS)] && [string trim $::env(CORNERS)] ne ""} {
+    foreach corner $::env(CORNERS) {
+      puts "recover_power: corner $corner"
+      report_power -corner $corner
+    }
+  } else {
+    report_power
+  }
+}
+
+lassign [timing_summary before] setup_before tns_before hold_before
+power_summary
+
+set setup_limit [expr {min($setup_before, $guard)}]
+set hold_limit  [expr {min($hold_before, 0.0)}]
+
+# ----------------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------------
+
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets $net 1
+}
+
+# worst_pin_slack CELL CLOCK_NETS: the least setup slack over the cell's
+# pins, or an empty string for a cell that drives a clock net
+proc worst_pin_slack {cell clock_nets} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [get_property $pin direction] eq "output"
+        && [dict exists $clock_nets [sta::sta_to_db_net $net]]} {
+      return ""
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set candidates {}
+set twins [dict create]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    continue
+  }
+  set twin [get_lib_cells -quiet */${stem}R]
+  if {[llength $twin] == 0} {
+    continue
+  }
+  set slack [worst_pin_slack $cell $clock_nets]
+  if {$slack eq "" || $slack < $slack_floor} {
+    continue
+  }
+  lappend candidates [list $cell $master]
+  dict set twins $master [lindex $twin 0]
+}
+puts "recover_power: [llength $candidates] cells with at least $slack_floor of setup slack"
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+set swapped [dict create]
+foreach entry $candidates {
+  lassign $entry cell master
+  replace_cell $cell [dict get $twins $master]
+  dict set swapped [get_full_name $cell] [list $cell $master]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every swapped cell on a path that ends below its limit gets its own
+# flavour back. A path can reach the limit through other swapped cells,
+# so this repeats until no endpoint is below it.
+proc restore_on_paths {delay limit swapped_name} {
+  upvar 1 $swapped_name swapped
+  set restored 0
+  set ends [find_timing_paths -path_delay $delay -slack_max $limit \
+              -group_path_count 5000 -endpoint_path_count 10]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name [$pin instance]]
+      if {$name ne "" && [dict exists $swapped $name]} {
+        lassign [dict get $swapped $name] cell master
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict unset swapped $name
+        incr restored
+      }
+    }
+  }
+  return $restored
+}
+
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set restored [restore_on_paths max $setup_limit swapped]
+  incr restored [restore_on_paths min $hold_limit swapped]
+  puts "recover_power: pass $pass restored $restored cells"
+  if {$restored == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+lassign [timing_summary after] setup_after tns_after hold_after
+power_summary
+puts "recover_power: [dict size $swapped] cells now RVT"
+
+if {$setup_after < $setup_limit - 0.5 || $hold_after < $hold_limit - 0.5} {
+  error "recover_power: timing below its limit after $passes passes"
+}

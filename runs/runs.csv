@@ -1,0 +1,8 @@
+run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
+001,detailed placement,-49.5,-162.7,9.7,0,not routed,22123
+002,detailed placement,-92.6,-1332.0,10.3,0,not routed,22070
+003,detailed placement,-106.4,-8277.8,9.7,2,not routed,22141
+004,detailed placement,-57.1,-4035.6,10.0,0,not routed,22176
+005,detailed placement,-208.4,-59888.5,11.0,0,not routed,22348
+006,detailed placement,-72.7,-4875.5,6.6,9,not routed,22327
+007,detailed placement,0.2,0.0,6.2,13,not routed,22524

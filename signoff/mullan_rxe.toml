@@ -1,0 +1,110 @@
+# ============================================================================
+# mullan_rxe.toml
+# Sign-off configuration of the flat mullan_rxe block
+# ============================================================================
+
+include = "signoff/mullan_rxe.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/mullan_rxe.v"
+def   = "build/flow/results/asap7/mullan_rxe/base/6_final.def"
+gds   = "build/flow/results/asap7/mullan_rxe/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mullan_rxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mullan_rxe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each rail is fed only at its bumps, 50 um apart with VDD and VSS 25 um
+# apart: five points on the M9 strap under each bump's 16 um pad. The
+# points follow flow/pdn.tcl for the 237.168 x 167.400 um outline
+# (flow/floorplan.py writes them).
+[power]
+sources.VDD = [
+  ["M9", 6.084, 8.7], ["M9", 6.084, 12.7], ["M9", 6.084, 16.7], ["M9", 6.084, 50.7],
+  ["M9", 6.084, 54.7], ["M9", 6.084, 58.7], ["M9", 6.084, 62.7], ["M9", 6.084, 66.7],
+  ["M9", 6.084, 100.7], ["M9", 6.084, 104.7], ["M9", 6.084, 108.7], ["M9", 6.084, 112.7],
+  ["M9", 6.084, 116.7], ["M9", 6.084, 150.7], ["M9", 6.084, 154.7], ["M9", 6.084, 158.7],
+  ["M9", 56.084, 8.7], ["M9", 56.084, 12.7], ["M9", 56.084, 16.7], ["M9", 56.084, 50.7],
+  ["M9", 56.084, 54.7], ["M9", 56.084, 58.7], ["M9", 56.084, 62.7], ["M9", 56.084, 66.7],
+  ["M9", 56.084, 100.7], ["M9", 56.084, 104.7], ["M9", 56.084, 108.7], ["M9", 56.084, 112.7],
+  ["M9", 56.084, 116.7], ["M9", 56.084, 150.7], ["M9", 56.084, 154.7], ["M9", 56.084, 158.7],
+  ["M9", 106.084, 8.7], ["M9", 106.084, 12.7], ["M9", 106.084, 16.7], ["M9", 106.084, 50.7],
+  ["M9", 106.084, 54.7], ["M9", 106.084, 58.7], ["M9", 106.084, 62.7], ["M9", 106.084, 66.7],
+  ["M9", 106.084, 100.7], ["M9", 106.084, 104.7], ["M9", 106.084, 108.7], ["M9", 106.084, 112.7],
+  ["M9", 106.084, 116.7], ["M9", 106.084, 150.7], ["M9", 106.084, 154.7], ["M9", 106.084, 158.7],
+  ["M9", 156.084, 8.7], ["M9", 156.084, 12.7], ["M9", 156.084, 16.7], ["M9", 156.084, 50.7],
+  ["M9", 156.084, 54.7], ["M9", 156.084, 58.7], ["M9", 156.084, 62.7], ["M9", 156.084, 66.7],
+  ["M9", 156.084, 100.7], ["M9", 156.084, 104.7], ["M9", 156.084, 108.7], ["M9", 156.084, 112.7],
+  ["M9", 156.084, 116.7], ["M9", 156.084, 150.7], ["M9", 156.084, 154.7], ["M9", 156.084, 158.7],
+  ["M9", 206.084, 8.7], ["M9", 206.084, 12.7], ["M9", 206.084, 16.7], ["M9", 206.084, 50.7],
+  ["M9", 206.084, 54.7], ["M9", 206.084, 58.7], ["M9", 206.084, 62.7], ["M9", 206.084, 66.7],
+  ["M9", 206.084, 100.7], ["M9", 206.084, 104.7], ["M9", 206.084, 108.7], ["M9", 206.084, 112.7],
+  ["M9", 206.084, 116.7], ["M9", 206.084, 150.7], ["M9", 206.084, 154.7], ["M9", 206.084, 158.7],
+]
+sources.VSS = [
+  ["M9", 31.084, 33.7], ["M9", 31.084, 37.7], ["M9", 31.084, 41.7], ["M9", 31.084, 75.7],
+  ["M9", 31.084, 79.7], ["M9", 31.084, 83.7], ["M9", 31.084, 87.7], ["M9", 31.084, 91.7],
+  ["M9", 31.084, 125.7], ["M9", 31.084, 129.7], ["M9", 31.084, 133.7], ["M9", 81.084, 33.7],
+  ["M9", 81.084, 37.7], ["M9", 81.084, 41.7], ["M9", 81.084, 75.7], ["M9", 81.084, 79.7],
+  ["M9", 81.084, 83.7], ["M9", 81.084, 87.7], ["M9", 81.084, 91.7], ["M9", 81.084, 125.7],
+  ["M9", 81.084, 129.7], ["M9", 81.084, 133.7], ["M9", 131.084, 33.7], ["M9", 131.084, 37.7],
+  ["M9", 131.084, 41.7], ["M9", 131.084, 75.7], ["M9", 131.084, 79.7], ["M9", 131.084, 83.7],
+  ["M9", 131.084, 87.7], ["M9", 131.084, 91.7], ["M9", 131.084, 125.7], ["M9", 131.084, 129.7],
+  ["M9", 131.084, 133.7], ["M9", 181.084, 33.7], ["M9", 181.084, 37.7], ["M9", 181.084, 41.7],
+  ["M9", 181.084, 75.7], ["M9", 181.084, 79.7], ["M9", 181.084, 83.7], ["M9", 181.084, 87.7],
+  ["M9", 181.084, 91.7], ["M9", 181.084, 125.7], ["M9", 181.084, 129.7], ["M9", 181.084, 133.7],
+  ["M9", 231.084, 33.7], ["M9", 231.084, 37.7], ["M9", 231.084, 41.7], ["M9", 231.084, 75.7],
+  ["M9", 231.084, 79.7], ["M9", 231.084, 83.7], ["M9", 231.084, 87.7], ["M9", 231.084, 91.7],
+  ["M9", 231.084, 125.7], ["M9", 231.084, 129.7], ["M9", 231.084, 133.7],
+]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, the sixteen chains and the clock gates' test enables are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "resets asserted asynchronously at the pins, each through a two-stage synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the synchronisers take their scan inputs, and the resets are held by the tester"
