@@ -31,8 +31,11 @@ export MULLAN_PLAN := $(abspath $(PLAN_DIR))
 include tools/tools.mk
 -include tests/unit/unit.mk
 -include tb/tb.mk
+include model/model.mk
+include scripts/checks.mk
+include tools/scan.mk tools/xprop.mk tools/power.mk
 
-.PHONY: synth floorplan place timing ci-flow picture early test model signoff flow-inputs
+.PHONY: synth floorplan place timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,14 +113,28 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early
 
 # ----------------------------------------------------------------------------
-# Filled in with the test bench and sign-off
+# Test command and sign-off
 # ----------------------------------------------------------------------------
 
-test:
-	@echo "test: no CI test command is defined yet" >&2; exit 1
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-model:
-	@echo "model: no protocol model is defined yet" >&2; exit 1
+# The function checks of sign-off, then the flow through global placement
+# with its own checks and the equivalence proof, then the early sign-off on
+# that placement and the four-state run.
+test: ci
 
-signoff:
-	@echo "signoff: the sign-off run is not defined yet" >&2; exit 1
+ci: ci-function ci-flow ci-early xprop
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff_early_ci
+
+
+# The whole layout to GDS, the sign-off run and the project's own checks.
+signoff: flow-inputs
+	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
+	$(call write_def,6_final)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory checks scan-flush xprop
