@@ -113,12 +113,13 @@ records in ``runs/``.
        specification's figures stay as the added power.
      - full-load run per-instance power, full-load IR map (``runs/``)
 
-2 Interface review
-==================
+2 Second plan review
+====================
 
-A second review worked five cases through the interface once it was written.
-The rules that settle them are part of "Mullan-RXE interface" and are entered
-below in the same way.
+A second review of the plan worked five further cases through it, with
+nothing run. Each case held for the plan. The rules that settle them are
+part of "Mullan-RXE interface", and the cases are entered below in the same
+way, each with the bench run that covers it on the design as built.
 
 .. list-table:: Cases of the interface review
    :header-rows: 1
