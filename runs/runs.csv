@@ -6,3 +6,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 005,detailed placement,-208.4,-59888.5,11.0,0,not routed,22348
 006,detailed placement,-72.7,-4875.5,6.6,9,not routed,22327
 007,detailed placement,0.2,0.0,6.2,13,not routed,22524
+008,detailed route (stand-in),27.6,not read,3.1,not read,not checked,not read
