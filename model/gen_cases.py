@@ -840,6 +840,61 @@ def types(directory):
     assert context.state == engine.TRACK and context.candidate_seq == third
     scenario.read_state(w.conn)
     scenario.check_candidates()
+
+    # four connections streaming at once, the last to start ending a record
+    # of inner type 21
+    group = [Sender(conn, rng) for conn in (30, 31, 32, 33)]
+    for sender in group[:3]:
+        sender.add_records([300, 200, 250])
+    late = group[3]
+    late.add_records([40])
+    late.add_record(content=bytes([1, 0]), inner_type=21)
+    late.add_records([200, 150])
+    for sender in group:
+        scenario.setup(sender)
+    # Hold all four behind one gate, so that the first does not stream alone
+    # while the others are set up.
+    scenario.new_gate()
+    scenario.release()
+    alternate(scenario, group, size=16)
+    scenario.drain()
+    assert scenario.model.connections[late.conn].state == engine.TRACK
+    scenario.read_state(late.conn)
+    scenario.check_candidates()
+
+    # Records of inner type 21 whose last tag byte falls in sixteen successive
+    # ingress beat positions, counted from the start of the run. One-beat
+    # segments of a connection in OFF move the position, and bit 15 of the
+    # record sequence number stays clear.
+    v = Sender(40, rng, rseq=0x51000010)
+    filler = Sender(41, rng)
+    v.add_records([60])
+    scenario.setup(v)
+    for position in range(16):
+        v.add_records([30])
+        header = v.add_record(content=bytes([1, 0]), inner_type=21)
+        v.add_records([100, 60])
+        start_offset = (header - v.stream_seq) & MASK32
+        length = int.from_bytes(v.stream[start_offset + 3:start_offset + 5], "big")
+        tag_end = start_offset + 5 + length - 1
+        landing = len(scenario.beat_words) + 6 * (tag_end // 48) + (tag_end % 48) // 8
+        filler.stream += random_bytes(rng, 8 * ((position - landing) % 16))
+        scenario.send_stream(filler, [8] * (filler.available() // 8))
+        scenario.send_stream(v, [48] * ((v.available() + 47) // 48))
+        scenario.drain()
+        context = scenario.model.connections[v.conn]
+        assert context.state == engine.TRACK
+        assert v.header_seqs[header] & 0x8000 == 0
+        scenario.read_state(v.conn)
+        scenario.check_candidates()
+        v.add_records([300, 200])
+        while not any(((seq - v.next_header() - 5) & MASK32) < 1 << 30 for seq in v.pdu_seqs):
+            v.add_records([200])
+        confirm_candidate(scenario, v)
+    scenario.send_stream(v, [48] * ((v.available() + 47) // 48))
+    scenario.drain()
+    assert scenario.model.connections[v.conn].state == engine.DECRYPT
+    scenario.read_state(v.conn)
     return scenario
 
 
@@ -994,6 +1049,32 @@ def commands(directory):
     ends = [beat.tag_status for beat in scenario.expected if beat.kind == "end" and beat.conn == d.conn]
     assert ends[-6:] == [1] * 6 and scenario.model.connections[d.conn].state == engine.DECRYPT
     scenario.read_state(d.conn)
+
+    # READ of a tracked connection, again and again, while two others stream
+    # one-beat segments back to back
+    t = Sender(5, rng)
+    t.add_records([200, 150, 300, 250, 200])
+    scenario.setup(t)
+    seq, data = t.take(64)
+    scenario.send(t.conn, seq, data)
+    t.skip(100)
+    scenario.send_stream(t, [48] * ((t.available() + 47) // 48))
+    scenario.drain()
+    assert scenario.model.connections[t.conn].state == engine.TRACK
+    scenario.check_candidates()
+    p = Sender(6, rng)
+    q = Sender(7, rng)
+    p.add_records([400, 300, 500, 200, 600])
+    q.add_records([300, 600, 200, 500, 400])
+    scenario.setup(p)
+    scenario.setup(q)
+    for _ in range(16):
+        alternate(scenario, [p, q], size=8, limit=24)
+        scenario.read_state(t.conn)
+    alternate(scenario, [p, q], size=8)
+    scenario.drain()
+    scenario.read_state(p.conn)
+    scenario.read_state(q.conn)
     return scenario
 
 
