@@ -320,6 +320,40 @@ a confirm is accepted, and RSEQ plus the count from then on.
 These fields, which the interface needs, take 124 of the 192 bits of
 ``u_pdu0`` to ``u_pdu2``. The rest can hold the PDU unit's own working state.
 
+The packing that the RTL uses is listed below. ``mrx_context`` and
+``mrx_pdu`` carry the same tables in their comments.
+
+.. table:: Field packing
+
+   ======================= ============ =========================================================
+   macro                   bits         field
+   ======================= ============ =========================================================
+   ``u_record0``           [127:32]     IV
+   ``u_record0``           [31:0]       candidate TCP sequence number
+   ``u_record1``           [127:126]    connection state
+   ``u_record1``           [125:94]     expected TCP sequence number
+   ``u_record1``           [93:79]      bytes left in the record body (0 in a header)
+   ``u_record1``           [78:64]      record length, split-header state, or confirm flags
+   ``u_record1``           [63:0]       record sequence number, count, or search bytes
+   ``u_ghash``             [127:0]      partial hash, or S once the lengths block is in
+   ``u_stage0``/``1``      [127:0]      cut ciphertext block, partial header or partial tag
+   ``u_pdu0`` to ``2``     [0]          seek
+   ``u_pdu0`` to ``2``     [32:1]       target TCP sequence number (PDU_SEQ)
+   ``u_pdu0`` to ``2``     [33]         pdu_stale
+   ``u_pdu0`` to ``2``     [34]         position known
+   ``u_pdu0`` to ``2``     [35]         common header complete, check pending
+   ``u_pdu0`` to ``2``     [36]         content seen since the command
+   ``u_pdu0`` to ``2``     [68:37]      PDU offset of the next content byte
+   ``u_pdu0`` to ``2``     [100:69]     common header bytes 0 to 3
+   ``u_pdu0`` to ``2``     [132:101]    PLEN, then bytes left in the PDU
+   ``u_pdu0`` to ``2``     [164:133]    running CRC32C register
+   ``u_pdu0`` to ``2``     [191:165]    spare, written as 0
+   ======================= ============ =========================================================
+
+``u_pdu0`` holds bits [63:0] of the PDU context. The digests are checked
+by running the CRC over the digest bytes too and comparing the register with
+the CRC32C residue 0xB798B438.
+
 5.3 Access rules
 ----------------
 
@@ -698,8 +732,11 @@ synthesised area and joins the sign-off limits then.
 The ten macros take 5 x 16.72 x 84.0 um plus 5 x 16.72 x 42.0 um, 10,533 um2.
 The planned outline of about 215 by 155 um (33,325 um2) holds 17,329 um2 of
 cells and macros at 52%, which leaves about 6,800 um2 of standard cells, or
-0.13 um2 an instance at 52,000 instances. The first synthesis replaces that
-figure.
+0.13 um2 an instance at 52,000 instances. The first synthesis of the
+complete RTL gave 10,114 um2 of cells beside the 10,534 um2 of macros, so A
+is 39,708 um2 and the outline is 237.168 by 167.400 um (the flow rounds to
+its grid, and ``flow/floorplan.py`` prints the derivation). The RTL of
+commit 9b77020 fills it to 53.1%. The outline is fixed at RTL freeze.
 
 11.2 Macro row
 --------------
@@ -826,6 +863,14 @@ by (1 + 5 s). Idle stays within 15% while 0.85 + 0.82 (1 + 5 s) <=
 idle would reach 22%. Quarter load, taken as idle plus a quarter of the load
 power, is 36% at s = 7% and 41% at s = 35%. These figures are estimates and
 are replaced by the three power runs.
+
+The first power runs, on a trial route of the netlist of layout run 004
+(runs/008), gave 30.22 mW of standard-cell power at full load, 8.69 mW in
+idle (28.8%) and 12.77 mW at quarter load (42.3%), with 1.61 mW of logic
+leakage in idle at SS. The estimate above had left out the clock tree that
+reaches ungated registers (3.58 mW in idle) and the registers whose enables
+synthesis could not turn into gates. Both ratios miss their limits, and the
+fixes are listed in that record.
 
 Synthesis therefore maps to LVT, repair may use SLVT only on paths that need
 it, and cells with slack are recovered to RVT after closure.
