@@ -91,6 +91,13 @@ set ::clock_tree_built 1
 if {[catch {read_sdc [readable [setting MULLAN_SDC]]} message]} {
   stop "SDC: $message"
 }
+
+# The shift SDC's case analysis on test_mode is taken off again for this
+# measurement. Held at 1 it leaves the kit's clock gates only falling-edge
+# arcs in the timer, so most sinks would show no rising clock edge.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
