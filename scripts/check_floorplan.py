@@ -132,9 +132,9 @@ def check_macros(report, layout, sizes):
         report.check(f"{name} orientation", macro["orient"] == "FS", f"{macro['orient']} (MX is FS in DEF)")
         report.check(f"{name} fixed", macro["status"] in ("FIXED", "FIRM"), str(macro["status"]))
     for column in COLUMNS:
-        lead = macros[column[0]]
-        report.check(f"{column[0]} flush north", abs(lead["y"] + lead["height"] - top) < 0.002,
-                     f"top edge {lead['y'] + lead['height']:.3f} um, die {top:.3f} um")
+        first = macros[column[0]]
+        report.check(f"{column[0]} flush north", abs(first["y"] + first["height"] - top) < 0.002,
+                     f"top edge {first['y'] + first['height']:.3f} um, die {top:.3f} um")
         for upper, lower in zip(column, column[1:]):
             stacked = (abs(macros[lower]["x"] - macros[upper]["x"]) < 0.002
                        and abs(macros[lower]["y"] + macros[lower]["height"] - macros[upper]["y"]) < 0.002)
@@ -157,8 +157,8 @@ def check_channels(report, layout, sizes, macros, stage):
     for column in COLUMNS:
         if column[0] not in macros or "width" not in macros[column[0]]:
             continue
-        lead, last = macros[column[0]], macros[column[-1]]
-        channel = (lead["x"] - CHANNEL_UM, last["y"], lead["x"], lead["y"] + lead["height"])
+        first, last = macros[column[0]], macros[column[-1]]
+        channel = (first["x"] - CHANNEL_UM, last["y"], first["x"], first["y"] + first["height"])
         inside = [name for name, box in cells if overlaps(box, channel)]
         rows = [row for row in layout["rows"]
                 if overlaps((row[0], row[1], row[0] + row[2] * row[3], row[1] + 0.27), channel)]
