@@ -37,9 +37,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Register enables become kit ICGs. Their test enable is tied low here and
-# is joined to test_mode by the scan step.
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Register enables become kit ICGs of up to 32 bits each. Their test enable
+# is tied low here and is joined to test_mode by the scan step. The egress
+# registers that drive the m_axis ports keep their enable multiplexers, so
+# that no gate delays their launch against the port budget.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32 -except {u_egress/out u_egress/out_valid}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
