@@ -34,6 +34,7 @@ include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
+include tools/views.mk
 
 .PHONY: synth floorplan place timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 
@@ -104,7 +105,9 @@ ci-flow: flow-inputs
 # Picture and early sign-off
 # ----------------------------------------------------------------------------
 
-picture: $(FLOW_RESULTS)/3_place.def
+PICTURE_STAGE ?= 3_place
+
+picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen MULLAN_DEF=$(abspath $<) MULLAN_PNG=$(abspath $(FLOW_DIR))/$(TOP)_$(VARIANT).png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	@echo "picture: $(FLOW_DIR)/$(TOP)_$(VARIANT).png"
@@ -136,5 +139,5 @@ ci-early: ci-flow
 signoff: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks scan-flush xprop

@@ -71,6 +71,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A tree of large buffers, estimated and routed from M5 up, with its skew
+# bounded so that the builder spends none of it on timing.
+export PRE_CTS_TCL           = $(FLOW_SOURCE)/pre_cts.tcl
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 50
+export MIN_CLK_ROUTING_LAYER = M5
+
 # Port budgets follow the built tree, so the SDC is read again after it and
 # repair runs from the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -85,6 +92,13 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl
 
+# Cells with setup slack to spare go to RVT once the routes are final. The
+# cell list keeps RVT barred, so the script swaps them itself. The swaps
+# change the loads on paths that keep their cells, so the worst slack may
+# fall by a picosecond or so, down to the guard of 10 ps.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/recover_power.tcl
+export RECOVER_GUARD         = 10
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -95,4 +109,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl
 STAGE_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -30,21 +30,10 @@ set passes      [setting_or RECOVER_PASSES 20]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted wires when the routes and rules are there, otherwise the global
-# route, so the slack seen here is the one the final report will see. The
-# extraction reaches timing only through a SPEF that is read back.
+# Extraction would drop the router's patches before the routed database is
+# written, so inside the routing step the global routes give the estimate.
 if {[info exists ::env(RECOVER_SPEF_READ)]} {
   puts "recover_power: parasitics as read"
-} elseif {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
-  if {[info exists ::env(RESULTS_DIR)]} {
-    set spef [file join $::env(RESULTS_DIR) recover_power.spef]
-  } else {
-    close [file tempfile spef .spef]
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
 } else {
   estimate_parasitics -global_routing
 }
@@ -84,10 +73,20 @@ set hold_limit  [expr {min($hold_before, 0.0)}]
 # Candidates
 # ----------------------------------------------------------------------------
 
+# Clock nets by name, since the timer and the database hand out different
+# objects for one net
+proc net_name {net} {
+  if {[catch {get_full_name $net} name]} {
+    set name [$net getName]
+  }
+  return $name
+}
+
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
-  dict set clock_nets $net 1
+  dict set clock_nets [net_name $net] 1
 }
+puts "recover_power: [dict size $clock_nets] clock nets kept as they are"
 
 # worst_pin_slack CELL CLOCK_NETS: the least setup slack over the cell's
 # pins, or an empty string for a cell that drives a clock net
@@ -95,8 +94,10 @@ proc worst_pin_slack {cell clock_nets} {
   set worst 1e30
   foreach pin [get_pins -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [get_property $pin direction] eq "output"
-        && [dict exists $clock_nets [sta::sta_to_db_net $net]]} {
+    if {$net in {"" NULL}} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output" && [dict exists $clock_nets [net_name $net]]} {
       return ""
     }
     set slack [get_property $pin slack_max]

@@ -7,3 +7,5 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 006,detailed placement,-72.7,-4875.5,6.6,9,not routed,22327
 007,detailed placement,0.2,0.0,6.2,13,not routed,22524
 008,detailed route (stand-in),27.6,not read,3.1,not read,not checked,not read
+009,global route,18.1,0.0,10.0,17,not routed,24105
+010,GDS and sign-off,17.2,0.0,8.8,13,2,23630

@@ -3,13 +3,20 @@
 # Sign-off configuration of the flat mullan_rxe block
 # ============================================================================
 
-include = "signoff/mullan_rxe.limits.toml"
-design  = "design.json"
+include  = "signoff/mullan_rxe.limits.toml"
+design   = "design.json"
+patience = 2
+
+# The layout is read from the flow variant and the netlist from the
+# synthesis folder that built it (-D variant=route -D synth=build/synth_route).
+[vars]
+variant = "base"
+synth   = "build/synth"
 
 [files]
-synth = "build/synth/mullan_rxe.v"
-def   = "build/flow/results/asap7/mullan_rxe/base/6_final.def"
-gds   = "build/flow/results/asap7/mullan_rxe/base/6_final.gds"
+synth = "$synth/mullan_rxe.v"
+def   = "build/flow/results/asap7/mullan_rxe/$variant/6_final.def"
+gds   = "build/flow/results/asap7/mullan_rxe/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -87,8 +94,11 @@ sources.VSS = [
 # Scan
 # ----------------------------------------------------------------------------
 
+# test_mode is held too, because the scan step ties every synthesised
+# clock gate's test enable to it, and a gate held open differs from the
+# register enable that it replaced.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, the sixteen chains and the clock gates' test enables are added after synthesis"
@@ -103,8 +113,5 @@ from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
 reason = "resets asserted asynchronously at the pins, each through a two-stage synchroniser in its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ctl_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the synchronisers take their scan inputs, and the resets are held by the tester"
+# Shift mode has no entry. Sign-off does not search a mode that only
+# shifts the scan chains, so an entry there matches nothing and fails.
