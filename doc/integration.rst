@@ -116,8 +116,9 @@ is the chip's and is not included.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from the routed database of the signed
-off block. The SRAM macros are the kit's ``fakeram`` models, which carry no
+``make views`` builds the views below from the routed database of the
+block into ``build/views/VARIANT``, one corner's Liberty in each session of
+the layout tool. The SRAM macros are the kit's ``fakeram`` models, which carry no
 layout and only typical power figures, so every view that includes them rests
 on an abstract and its power figures are estimates.
 
@@ -130,7 +131,7 @@ on an abstract and its power figures are estimates.
    LEF        abstract with pins on their edges, M1 to M7 blocked, M8 and M9 power
    Liberty    timing model of the ports, per corner (SS, TT, FF) in mode func
    netlist    Verilog of the routed block, scan chains and clock tree included
-   SPEF       parasitics of the routed block, per corner
+   SPEF       parasitics of the routed block, from the platform's extraction rules
    SDC        constraints of the block by mode (func, shift)
    ========== ======================================================================
 
