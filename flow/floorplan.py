@@ -24,6 +24,12 @@ SITE_WIDTH = 0.054
 M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
 
+# The lower macro of a pair stands two M4 pitches below the upper one.
+# Abutted, its top pin (rd_out[0]) lies 48 nm from the upper macro's M4
+# obstruction, and every wire onto that pin breaks the 72 nm wide-metal
+# spacing.
+STACK_GAP = 2 * M4_PITCH
+
 # West to east. A pair stands in one column, the first named on top.
 COLUMNS = [["u_key"], ["u_record0"], ["u_record1"], ["u_stage0", "u_stage1"],
            ["u_ghash"], ["u_subkey"], ["u_pdu0", "u_pdu1"], ["u_pdu2"]]
@@ -128,8 +134,8 @@ def place_macros(macros, lefs, width, height):
                 y = round(y - M4_PITCH, 3)
             placed.append({"wrapper": name, "instance": macros[name + "/inst"], "cell": macros[name],
                            "x": x, "y": y, "width": lef["width"], "height": lef["height"], "orient": "MX"})
-            top = y
-        channels.append({"west": east_of_last, "east": x, "south": top, "north": height})
+            top = round(y - STACK_GAP, 3)
+        channels.append({"west": east_of_last, "east": x, "south": placed[-1]["y"], "north": height})
         x += column_width
     return placed, channels
 

@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # coarse mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 
 # Bump mesh. Each rail's bumps stand 50 um apart both ways, VDD and VSS
 # 25 um apart, so each strap lies under a row or column of bumps. The
@@ -49,6 +49,15 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$bump_pi
   -pitch $bump_pitch -offset $row_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
   -pitch $bump_pitch -offset $column_offset -starts_with POWER
+
+# Second set of M8 straps halfway between the rows of bumps, ground first,
+# and one ground strap along the south edge. Below the first row of VSS
+# bumps the M9 straps otherwise end, and the current of the south band
+# reaches them over M5 and M7 alone.
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
+  -pitch $bump_pitch -offset [expr {$row_offset + $bump_pitch / 4}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_pitch \
+  -offset [expr {($row_offset - $strap_width / 2) / 2}] -number_of_straps 1 -nets VSS
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

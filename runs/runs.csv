@@ -9,3 +9,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 008,detailed route (stand-in),27.6,not read,3.1,not read,not checked,not read
 009,global route,18.1,0.0,10.0,17,not routed,24105
 010,GDS and sign-off,17.2,0.0,8.8,13,2,23630
+011,GDS and sign-off in part,6.9,0.0,8.5,9,0,23343

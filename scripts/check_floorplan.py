@@ -21,6 +21,7 @@ CHAINS = 16
 LAYERS = ("M2", "M7")
 COLUMNS = [["u_key"], ["u_record0"], ["u_record1"], ["u_stage0", "u_stage1"],
            ["u_ghash"], ["u_subkey"], ["u_pdu0", "u_pdu1"], ["u_pdu2"]]
+STACK_GAP = 0.096
 SIDES = [("south_west", re.compile(r"^(clk|ctl_phase)$")),
          ("west", re.compile(r"^s_axis_")),
          ("east", re.compile(r"^m_axis_")),
@@ -137,7 +138,7 @@ def check_macros(report, layout, sizes):
                      f"top edge {first['y'] + first['height']:.3f} um, die {top:.3f} um")
         for upper, lower in zip(column, column[1:]):
             stacked = (abs(macros[lower]["x"] - macros[upper]["x"]) < 0.002
-                       and abs(macros[lower]["y"] + macros[lower]["height"] - macros[upper]["y"]) < 0.002)
+                       and abs(macros[lower]["y"] + macros[lower]["height"] + STACK_GAP - macros[upper]["y"]) < 0.002)
             report.check(f"{lower} under {upper}", stacked)
     order = [column[0] for column in sorted(COLUMNS, key=lambda column: macros[column[0]]["x"])]
     report.check("macro order west to east", order == [column[0] for column in COLUMNS], " ".join(order))
