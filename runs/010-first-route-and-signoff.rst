@@ -104,7 +104,7 @@ sign-off does not search shift mode.
 
 Both drop peaks lie in the south-west, where ingress and the record
 tracker sit under the clock entry. The maps of both nets at full load are
-kept as ``doc/ir_map.png``, drawn by ``scripts/ir_map.py`` from the run's
+drawn by ``scripts/ir_map.py`` from the run's
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The VSS peak is at the south edge,
 about 30 um below the first row of VSS bumps, and the VDD peak lies
 between two rows of VDD bumps.

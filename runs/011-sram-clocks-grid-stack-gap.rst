@@ -155,3 +155,7 @@ final extraction misses by 6.8 ps. The builder's skew rose from 24 ps to
 40 ps with the macros as sinks. Equivalence, the RTL check, DRC,
 LVS, the bench and the project's power-ratio and scan checks were not run
 on this layout, and the whole sign-off was not repeated.
+
+The full-load drop maps of this run, VDD left and VSS right, are kept as
+``doc/ir_map.png``, drawn by ``scripts/ir_map.py`` from the ``ir/`` output
+of the sign-off run of ``ir`` alone.
