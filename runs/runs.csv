@@ -10,3 +10,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 009,global route,18.1,0.0,10.0,17,not routed,24105
 010,GDS and sign-off,17.2,0.0,8.8,13,2,23630
 011,GDS and sign-off in part,6.9,0.0,8.5,9,0,23343
+012,whole sign-off of run 011,6.9,0.0,8.5,9,0,23343
