@@ -736,7 +736,14 @@ cells and macros at 52%, which leaves about 6,800 um2 of standard cells, or
 complete RTL gave 10,114 um2 of cells beside the 10,534 um2 of macros, so A
 is 39,708 um2 and the outline is 237.168 by 167.400 um (the flow rounds to
 its grid, and ``flow/floorplan.py`` prints the derivation). The RTL of
-commit 9b77020 fills it to 53.1%. The outline is fixed at RTL freeze.
+commit 9b77020 fills it to 53.1%.
+
+The RTL is frozen at commit 9b77020, the RTL of the signed-off layout of
+run 011. Its synthesis with the clock gates of run 009 gives 10,106.8 um2
+of cells, which with the macros fills the outline of 237.168 by 167.400 um
+(die and core alike, 39,702 um2, 1.417:1 after snapping to the rows) to
+52.0%. The outline is fixed in ``flow/config.mk`` from then on. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 11.2 Macro row
 --------------
