@@ -39,9 +39,10 @@ set_design_rules -same_polarity
 
 # Register enables become kit ICGs of up to 32 bits each. Their test enable
 # is tied low here and is joined to test_mode by the scan step. The egress
-# registers that drive the m_axis ports keep their enable multiplexers, so
-# that no gate delays their launch against the port budget.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32 -except {u_egress/out u_egress/out_valid}
+# registers that drive the m_axis ports are gated too, since the tree
+# balances gated branches against the free ones and their launch is not
+# later for it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
