@@ -9,6 +9,7 @@ module mrx_axil #(
 ) (
   input  logic         ctl_clk,
   input  logic         ctl_rst,
+  input  logic         test_mode,
 
   input  logic         s_axil_awvalid,
   output logic         s_axil_awready,
@@ -153,7 +154,20 @@ module mrx_axil #(
     end
   end
 
-  always_ff @(posedge ctl_clk) begin
+  // The read address and the read data change only with read_ready or
+  // read_pending high, or in reset, so their clock is gated on those. The
+  // write operands stay on ctl_clk, because a later launch would make the
+  // enables of the operand registers late.
+  logic read_clk;
+
+  mrx_clock_gate u_read_gate (
+    .clk         (ctl_clk),
+    .enable      (ctl_rst | read_ready | read_pending),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_take) begin
       read_word <= s_axil_araddr[11:2];
       read_aligned <= (s_axil_araddr[1:0] == 2'd0);
@@ -374,7 +388,17 @@ module mrx_axil #(
 
   assign load_read_back = finish & result_read & ~result_error & ~result_aborted;
 
-  always_ff @(posedge ctl_clk) begin
+  // A result can only finish while busy is high.
+  logic result_clk;
+
+  mrx_clock_gate u_result_gate (
+    .clk         (ctl_clk),
+    .enable      (ctl_rst | busy),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (ctl_rst) begin
       read_state <= '0;
       read_tcp_seq <= '0;
@@ -425,18 +449,25 @@ module mrx_axil #(
     endcase
   end
 
-  // A response already pending is kept through a core reset.
+  // A response already pending is kept through a core reset. The valid
+  // stays on ctl_clk, because it falls with s_axil_rready.
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
       rvalid <= 1'b0;
+    end else if (read_pending) begin
+      rvalid <= 1'b1;
+    end else if (s_axil_rready) begin
+      rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (ctl_rst) begin
       rdata <= '0;
       rresp <= OKAY;
     end else if (read_pending) begin
-      rvalid <= 1'b1;
       rdata <= read_value & {32{read_aligned}};
       rresp <= word_listed(read_word, read_aligned) ? OKAY : SLVERR;
-    end else if (s_axil_rready) begin
-      rvalid <= 1'b0;
     end
   end
 

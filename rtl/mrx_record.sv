@@ -546,8 +546,9 @@ module mrx_record (
   // Key and IV are written on loading, which depends on the tracker's stall
   // and comes too late for an inferred gate. Their clock is gated explicitly
   // by a wider enable made of registers, which is clear while the engine is
-  // idle. The beat and context registers stay on clk, because a later launch
-  // from behind a gate would make the enables of the beat FIFO late.
+  // idle. The beat and context registers that decide the stall stay on clk,
+  // because a later launch from behind a gate would make the enables of the
+  // beat FIFO late.
   logic segment_clk;
 
   mrx_clock_gate u_segment_gate (
@@ -557,7 +558,19 @@ module mrx_record (
     .gated_clk   (segment_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // The other beat and context registers do not feed the stall. They change
+  // only with a beat at the gate (a take or a context read) or with a beat
+  // in hand (an advance), so their clock is gated on those two.
+  logic tracker_clk;
+
+  mrx_clock_gate u_tracker_gate (
+    .clk         (clk),
+    .enable      (gate_valid | beat_valid),
+    .test_enable (test_mode),
+    .gated_clk   (tracker_clk)
+  );
+
+  always_ff @(posedge tracker_clk) begin
     if (record_read) begin
       staged_conn <= gate_conn;
     end
@@ -629,9 +642,14 @@ module mrx_record (
     if (taking) begin
       data <= gate_data;
       first <= gate_first;
+      count <= keep_count;
+    end
+  end
+
+  always_ff @(posedge tracker_clk) begin
+    if (taking) begin
       last <= gate_last;
       conn <= gate_conn;
-      count <= keep_count;
       beat_seq <= gate_first ? gate_seq : beat_seq + 32'd8;
     end
   end
@@ -647,7 +665,7 @@ module mrx_record (
   end
 
   // annotations
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (taking) begin
       classes <= '0;
       rotate <= '0;
@@ -741,10 +759,15 @@ module mrx_record (
   assign gap = loading ? source_gap : forward_gap;
   assign load_continuing = (load_state == StateDecrypt) & ~gap & ((load_remain != '0) | (load_aux[2:0] != 3'd0));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (taking && gate_first) begin
       lose <= gap;
       continuing <= load_continuing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taking && gate_first) begin
       content_seen <= 1'b0;
     end else if (advance) begin
       content_seen <= next_content_seen;
@@ -757,21 +780,34 @@ module mrx_record (
         state <= StateSearch;
         remain <= '0;
         aux <= '0;
-        rseq <= '0;
+        rseq[34:0] <= '0;
       end else begin
         state <= load_state;
         remain <= load_remain;
         aux <= load_aux;
-        rseq <= load_rseq;
+        rseq[34:0] <= load_rseq[34:0];
       end
-      expected_seq <= load_expected;
-      position <= load_position;
+      position[3:0] <= load_position[3:0];
     end else if (advance) begin
       state <= next_state;
       remain <= next_remain;
       aux <= next_aux;
-      rseq <= next_rseq;
-      position <= next_position;
+      rseq[34:0] <= next_rseq[34:0];
+      position[3:0] <= next_position[3:0];
+    end
+  end
+
+  // The bits of rseq above the search window and those of position above the
+  // block offset only feed requests and write-backs, so they go on the gated
+  // clock.
+  always_ff @(posedge tracker_clk) begin
+    if (taking && gate_first) begin
+      rseq[63:35] <= gap ? '0 : load_rseq[63:35];
+      position[14:4] <= load_position[14:4];
+      expected_seq <= load_expected;
+    end else if (advance) begin
+      rseq[63:35] <= next_rseq[63:35];
+      position[14:4] <= next_position[14:4];
       expected_seq <= held_expected;
     end
   end
@@ -783,7 +819,7 @@ module mrx_record (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (loading) begin
       cand <= source_record0[31:0];
     end else if (advance && found_candidate) begin

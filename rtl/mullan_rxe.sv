@@ -114,6 +114,7 @@ module mullan_rxe #(
   ) u_axil (
     .ctl_clk         (ctl_clk),
     .ctl_rst         (ctl_rst),
+    .test_mode       (test_mode),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
     .s_axil_awaddr   (s_axil_awaddr),
