@@ -69,3 +69,24 @@ power-activity: power-build
 	  test -f $(POWER_DIR)/$$run.saif || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Estimate at a stage
+# ----------------------------------------------------------------------------
+
+# stage-power: SS power of a saved stage (STAGE_ODB) under the window RUN of
+# an earlier power-activity folder, for ranking clock trees before routing
+STAGE_ODB    ?= build/flow/results/asap7/mullan_rxe/$(POWER_VARIANT)/4_cts.odb
+STAGE_REPORT ?= $(POWER_DIR)/stage_$(RUN).power
+RUN          ?= idle
+
+.PHONY: stage-power
+
+stage-power:
+	@test -s $(POWER_DIR)/$(RUN).saif || { echo "FAIL  no $(POWER_DIR)/$(RUN).saif (run power-activity first)"; exit 1; }
+	MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_ODB=$(STAGE_ODB) MULLAN_SDC=constraints/mullan_rxe_func.sdc \
+	  MULLAN_NAMES=$(POWER_DIR)/names.txt MULLAN_SAIF=$(POWER_DIR)/$(RUN).saif MULLAN_SCOPE=mullan_rxe_tb/dut \
+	  MULLAN_REPORT=$(STAGE_REPORT) MULLAN_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $(LAYPNR) -no_splash -exit -threads 2 scripts/stage_power.tcl > $(STAGE_REPORT).log 2>&1 \
+	  || { tail -n 5 $(STAGE_REPORT).log; exit 1; }
+	@grep -E '^(Clock|Sequential|Combinational|Total|==)' $(STAGE_REPORT)

@@ -47,6 +47,10 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(VARIANT) OPENROAD_EXE=$(LAYPNR) \
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
+# The clock trunk's layer range is the router's own command, so the flow's
+# trunk script takes it from this hook.
+export CLOCK_TRUNK_ROUTING_HOOK := $(abspath tools/trunk_routing.tcl)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
