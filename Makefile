@@ -36,7 +36,7 @@ include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
 include tools/views.mk
 
-.PHONY: synth floorplan place timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
+.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -136,8 +136,10 @@ ci-early: ci-flow
 
 
 # The whole layout to GDS, the sign-off run and the project's own checks.
-signoff: flow-inputs
+gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
+
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks scan-flush xprop

@@ -71,11 +71,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# A tree of large buffers, estimated and routed from M5 up, with its skew
-# bounded so that the builder spends none of it on timing.
+# The trunk from the clk pin to the centre of the logic band is built in
+# the hook on M6 and M7. Below it the tree is sized by load from four
+# buffers, with leaves aimed at 60 ps at SS (about 45 ps at TT, where
+# sign-off allows 60), and its skew bounded so that the builder spends none
+# of it on timing.
 export PRE_CTS_TCL           = $(FLOW_SOURCE)/pre_cts.tcl
-export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
-                               -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 50
+export CTS_ARGS              = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                               -root_buf BUFx12f_ASAP7_75t_L -max_skew 50 -max_slew 60
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Port budgets follow the built tree, so the SDC is read again after it and
@@ -95,8 +98,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl
 # Cells with setup slack to spare go to RVT once the routes are final. The
 # cell list keeps RVT barred, so the script swaps them itself. The swaps
 # change the loads on paths that keep their cells, so the worst slack may
-# fall by a picosecond or so, down to the guard of 10 ps.
+# fall by a picosecond or so, down to the guard of 10 ps. A floor of 50 ps
+# on every pin of a cell takes in most of the LVT logic, whose leakage
+# counts against the idle power budget.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/recover_power.tcl
+export RECOVER_SLACK         = 50
 export RECOVER_GUARD         = 10
 
 # ----------------------------------------------------------------------------
@@ -109,5 +115,5 @@ export RECOVER_GUARD         = 10
 STAGE_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SOURCE)/clock_trunk.tcl $(CLOCK_TRUNK_ROUTING_HOOK)
 $(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -34,3 +34,9 @@ foreach gate $macro_gates {
   replace_cell [get_cells $gate] [lindex [get_lib_cells */ICGx4_ASAP7_75t_L] 0]
 }
 puts "pre_cts: [llength $macro_gates] SRAM clock gates sized up"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_trunk.tcl]
