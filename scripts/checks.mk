@@ -13,9 +13,9 @@ FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-.PHONY: checks clock-tree slvt-share power-ratio
+.PHONY: checks clock-tree clock-trunk slvt-share power-ratio
 
-checks: clock-tree slvt-share power-ratio
+checks: clock-tree clock-trunk slvt-share power-ratio
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -73,6 +73,15 @@ clock-tree:
 	done; \
 	if [ $$status -eq 0 ]; then echo "clock_tree PASS"; else echo "clock_tree FAIL"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The trunk wire from the clk pin's buffer to the centre buffer is routed
+# on M6 and M7 with its non-default rule.
+clock-trunk:
+	$(PYTHON) scripts/check_trunk.py $(FINAL_DEF) --net clk_trunk --layers M6,M7 --rule clock_trunk_rule
 
 # ----------------------------------------------------------------------------
 # SLVT share
