@@ -140,6 +140,11 @@ gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
 
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did. The run's figures go to runs/signoff.csv.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory checks scan-flush xprop
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --record \
+	  --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-flush xprop || status=1; \
+	exit $$status
