@@ -35,6 +35,7 @@ include model/model.mk
 include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 

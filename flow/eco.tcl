@@ -1,0 +1,350 @@
+# ============================================================================
+# eco.tcl
+# Timing and limit repair on the routed database
+# ============================================================================
+
+# Runs in the flow's environment, with RESULTS_DIR at the new variant.
+# ECO_SOURCE names the results folder of the routed variant, ECO_REPORTS
+# the folder for the round's own files. Margins are in the libraries' time
+# unit (ps for the kit).
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+set source_dir    $::env(ECO_SOURCE)
+set reports_dir   [eco_setting ECO_REPORTS $::env(REPORTS_DIR)]
+set setup_margin  [eco_setting ECO_SETUP_MARGIN 0]
+set hold_margin   [eco_setting ECO_HOLD_MARGIN 0]
+set spef_files    [eco_setting ECO_SPEF ""]
+set route_retries [eco_setting ECO_ROUTE_RETRIES 2]
+set tolerance     [eco_setting ECO_TOLERANCE 0.5]
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $source_dir/6_1_fill.odb
+read_sdc $source_dir/6_1_fill.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics and figures
+# ----------------------------------------------------------------------------
+
+# One extraction serves every corner, but each corner reads it on its own,
+# because a single read_spef left fast-corner hold 6 ps off sign-off.
+proc extract_for_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::reports_dir/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::reports_dir/$name.spef
+  }
+}
+
+proc read_given_spef {pairs} {
+  foreach pair $pairs {
+    lassign [split $pair =] corner file
+    if {$corner ni $::env(CORNERS) || ![file readable $file]} {
+      error "eco: ECO_SPEF entry '$pair' needs a corner of '$::env(CORNERS)' and a readable file"
+    }
+    read_spef -corner $corner $file
+  }
+}
+
+proc figures {} {
+  set values [dict create \
+    setup_wns [worst_slack -max] \
+    setup_tns [total_negative_slack -max] \
+    hold_wns  [worst_slack -min] \
+    hold_tns  [total_negative_slack -min] \
+    slew      [sta::max_slew_violation_count] \
+    cap       [sta::max_capacitance_violation_count]]
+  foreach corner $::env(CORNERS) {
+    dict set values corner $corner [list [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  return $values
+}
+
+proc report_figures {label values} {
+  puts [format "eco: %-7s setup WNS %8.2f  TNS %9.2f  hold WNS %8.2f  TNS %9.2f  slew %4d  cap %4d" \
+    $label [dict get $values setup_wns] [dict get $values setup_tns] \
+    [dict get $values hold_wns] [dict get $values hold_tns] \
+    [dict get $values slew] [dict get $values cap]]
+  dict for {corner slacks} [dict get $values corner] {
+    puts [format "eco: %-7s   %-5s setup WNS %8.2f  hold WNS %8.2f" $label $corner {*}$slacks]
+  }
+}
+
+# The comparison at the end needs the same extraction on both sides, so the
+# source is extracted here even when sign-off's parasitics drive the repair.
+extract_for_corners before
+set before [figures]
+report_figures before $before
+
+if {$spef_files ne ""} {
+  read_given_spef $spef_files
+  set repair_view [figures]
+  report_figures given $repair_view
+} else {
+  set repair_view $before
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set fix_setup  [expr {[dict get $repair_view setup_wns] < $setup_margin}]
+set fix_hold   [expr {[dict get $repair_view hold_wns] < $hold_margin}]
+set fix_limits [expr {[dict get $repair_view slew] + [dict get $repair_view cap] > 0}]
+puts "eco: targets setup $setup_margin hold $hold_margin, slew and cap 0"
+
+if {!$fix_setup && !$fix_hold && !$fix_limits} {
+  puts "eco: nothing violates the targets, so the database is written unchanged"
+  file copy -force $source_dir/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+# Each instance by master, place and the nets on its pins, to find the nets
+# whose pins changed or moved once the edits are legal.
+proc instance_snapshot {block} {
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set snapshot [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $snapshot
+}
+
+remove_fillers
+set snapshot_before [instance_snapshot $block]
+set instances_before [dict size $snapshot_before]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+if {$fix_limits} {
+  repair_design
+}
+if {$fix_setup} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$fix_hold} {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+set snapshot_after [instance_snapshot $block]
+set touched [dict create]
+set changed_instances 0
+dict for {name entry} $snapshot_after {
+  if {[dict exists $snapshot_before $name]} {
+    set old [dict get $snapshot_before $name]
+    if {$old eq $entry} {
+      continue
+    }
+    foreach net [lindex $old end] {
+      dict set touched $net 1
+    }
+  }
+  incr changed_instances
+  foreach net [lindex $entry end] {
+    dict set touched $net 1
+  }
+}
+dict for {name entry} $snapshot_before {
+  if {![dict exists $snapshot_after $name]} {
+    incr changed_instances
+    foreach net [lindex $entry end] {
+      dict set touched $net 1
+    }
+  }
+}
+
+proc destroy_wire {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set destroyed 0
+dict for {name unused} $touched {
+  if {$name ne ""} {
+    incr destroyed [destroy_wire $block $name]
+  }
+}
+puts "eco: [expr {[dict size $snapshot_after] - $instances_before}] instances added,\
+  $changed_instances changed or moved, wires of $destroyed nets removed"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The clock trunk's layer range is the router's own command, so it comes
+# from the same hook as in the tree stage.
+if {[info exists ::env(CLOCK_TRUNK_ROUTING_HOOK)] && $::env(CLOCK_TRUNK_ROUTING_HOOK) ne ""
+    && [$block findNet clk_trunk] ne "NULL"} {
+  set trunk_net clk_trunk
+  set trunk_layers [eco_setting CLOCK_TRUNK_LAYERS M6-M7]
+  source $::env(CLOCK_TRUNK_ROUTING_HOOK)
+}
+
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports_dir/eco_route_drc.rpt -verbose 1]
+
+# A pin without an access point (DRT-1231) can stop the router on a net
+# that no edit touched. The nets on the named instances lose their wires
+# too, and the route is run again.
+proc blocked_nets {block message} {
+  set nets {}
+  foreach word [regexp -all -inline {[^\s'\"`,;()]+} $message] {
+    set inst [$block findInst $word]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [regsub {/[^/]*$} $word ""]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {![string match *1231* $message] || $attempt >= $route_retries} {
+    error "eco: detailed_route failed: $message"
+  }
+  set nets [blocked_nets $block $message]
+  if {[llength $nets] == 0} {
+    error "eco: DRT-1231 names no instance of the design: $message"
+  }
+  set cleared 0
+  foreach name $nets {
+    incr cleared [destroy_wire $block $name]
+  }
+  puts "eco: DRT-1231, wires of $cleared more nets removed, routing again"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+drt::check_drc -output_file $reports_dir/eco_drc.rpt
+set drc_count [[$block findMarkerCategory DRC] getMarkerCount]
+puts "eco: $drc_count router violations after the round"
+
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# Opens and dead ends are found by the router's own command, in the hook.
+if {[info exists ::env(ECO_WIRING_HOOK)] && $::env(ECO_WIRING_HOOK) ne ""} {
+  source $::env(ECO_WIRING_HOOK)
+  puts "eco: $wiring_faults wiring faults after the round"
+} else {
+  set wiring_faults 0
+  puts "eco: no wiring hook, so opens are checked by extraction alone"
+}
+
+extract_for_corners after
+set after [figures]
+report_figures before $before
+report_figures after $after
+
+# A figure is worse when it lies further from its target than before, by
+# more than the tolerance for slack.
+set worse {}
+foreach {key target} [list setup_wns $setup_margin hold_wns $hold_margin] {
+  set miss_before [expr {max(0.0, $target - [dict get $before $key])}]
+  set miss_after  [expr {max(0.0, $target - [dict get $after $key])}]
+  if {$miss_after > $miss_before + $tolerance} {
+    lappend worse $key
+  }
+}
+foreach key {setup_tns hold_tns} {
+  if {[dict get $after $key] < [dict get $before $key] - $tolerance} {
+    lappend worse $key
+  }
+}
+foreach key {slew cap} {
+  if {[dict get $after $key] > [dict get $before $key]} {
+    lappend worse $key
+  }
+}
+if {$drc_count > 0} {
+  lappend worse drc
+}
+if {$wiring_faults > 0} {
+  lappend worse wiring
+}
+if {[llength $worse] > 0} {
+  error "eco: worse than before in: [join $worse {, }]"
+}
+
+if {[dict get $after setup_wns] < $setup_margin || [dict get $after hold_wns] < $hold_margin
+    || [dict get $after slew] + [dict get $after cap] > 0} {
+  puts "eco: better than before, but some targets are still missed"
+} else {
+  puts "eco: every target met"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
