@@ -745,6 +745,17 @@ of cells, which with the macros fills the outline of 237.168 by 167.400 um
 52.0%. The outline is fixed in ``flow/config.mk`` from then on. A later RTL
 change needs a reason from a report, a review or a failing test.
 
+One change followed the freeze. The idle power report of layout run 013
+showed 971 registers clocked in every idle cycle, most of them in the record
+tracker, whose enables come too late in the cycle for gates that synthesis
+infers. Commit 08c40e1 puts 196 tracker bits that do not feed the stall
+behind a gate enabled by ``gate_valid | beat_valid``, and the AXI4-Lite read
+address, read data and read-back registers (178 bits on ``ctl_clk``) behind
+gates enabled by ``ctl_rst | read_ready | read_pending`` and ``ctl_rst |
+busy``. Each enable is a superset of the register enables behind it, and
+no port sees a change. Its synthesis gives 66,625 cells and leaves 531
+registers on the free clock, against 852 before.
+
 11.2 Macro row
 --------------
 
@@ -804,6 +815,16 @@ trunk on M6 and M7 with a non-default rule runs from the pin to the centre of
 the band, and the tree builder balances the leaves below it. Insertion delay
 must stay within 350 ps for ``clk`` and 420 ps for ``ctl_clk``, with skew
 within 80 ps.
+
+The trunk is a ``BUFx12f`` beside the pin that drives about 160 um of wire
+at twice the width and spacing of M6 and M7 to a second ``BUFx12f`` at the
+centre of the band (118.6, 41.7 um). Every sink hangs below the second
+buffer, the SRAM clock pins through their wrapper gates like the gated
+registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
+leaves aimed at a slew of 60 ps at SS, since sign-off allows 60 ps at TT,
+where the same tree is faster. On layout run 014 the
+insertion delay of ``clk`` is 335.4 ps at SS with 54.4 ps of skew, and that
+of ``ctl_clk`` 339.3 ps with 31.5 ps.
 
 Gating uses one level of ICGs near their registers and macros, with an enable
 per register bank or per macro and ``test_mode`` on the ICG's test enable.
@@ -881,3 +902,24 @@ fixes are listed in that record.
 
 Synthesis therefore maps to LVT, repair may use SLVT only on paths that need
 it, and cells with slack are recovered to RVT after closure.
+
+On the layout of run 011 idle still took 16.3% of full load. The clock
+buffers that reach free registers and gates took about 2.1 mW of its
+4.0 mW, and the 1,100 registers clocked in idle about 1.0 mW. The tree
+was then sized by load, the egress output registers got gates, the RTL
+change of section 11.1 gated the tracker and the read path, and cells with
+50 ps of slack were recovered to RVT. The table gives the power runs of
+layout run 014 at SS.
+
+.. table:: Power of layout run 014
+
+   ============== ================= ================
+   run            standard cells    share of full
+   ============== ================= ================
+   full load      23.44 mW
+   idle           3.09 mW           13.2%
+   quarter load   7.02 mW           29.9%
+   ============== ================= ================
+
+The ten macros add 4.06 mW at full load. SLVT cells are 0.8% of the
+instances.

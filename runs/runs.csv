@@ -11,3 +11,5 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 010,GDS and sign-off,17.2,0.0,8.8,13,2,23630
 011,GDS and sign-off in part,6.9,0.0,8.5,9,0,23343
 012,whole sign-off of run 011,6.9,0.0,8.5,9,0,23343
+013,GDS and sign-off in part,5.6,0.0,5.5,5,0,23131
+014,GDS and whole sign-off,15.8,0.0,5.9,28,0,23084
