@@ -115,5 +115,6 @@ export RECOVER_GUARD         = 10
 STAGE_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SOURCE)/clock_trunk.tcl $(CLOCK_TRUNK_ROUTING_HOOK)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SOURCE)/clock_trunk.tcl $(CLOCK_TRUNK_ROUTING_HOOK) \
+                           $(FLOW_SOURCE)/scan_restitch.tcl
 $(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -1,0 +1,222 @@
+# ============================================================================
+# scan_restitch.tcl
+# Scan chains stitched again by clock leaf
+# ============================================================================
+
+# After the tree is built, two neighbours in a chain that hang on different
+# leaf nets see the skew between them on their shift path, and hold repair
+# pads almost every such path. Each chain keeps its flops, but they are
+# reordered so that the flops of one leaf net follow each other, leaf nets
+# in the order in which the placement-based chain first reached them. A
+# synchroniser's first stage keeps its own second stage behind it.
+
+set block [ord::get_db_block]
+set chain_count 16
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+
+# The scan input that a flop's output reaches, through any buffers that
+# placement repair put on the net
+proc scan_successor {net} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set found $inst
+    } elseif {[string match BUF* $master]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+    } else {
+      continue
+    }
+    if {$found ne ""} {
+      if {$next ne ""} {
+        utl::error FLW 911 "net [$net getName] reaches two scan inputs"
+      }
+      set next $found
+    }
+  }
+  return $next
+}
+
+proc scan_out_input {net port} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach bterm [$output getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return $iterm
+      }
+    }
+    set found [scan_out_input $output $port]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc clock_net {flop} {
+  return [[$flop findITerm CLK] getNet]
+}
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [$block findNet "scan_in_buffered_$chain"]
+  if {$net eq "NULL"} {
+    utl::error FLW 912 "no net scan_in_buffered_$chain"
+  }
+  set order {}
+  set flop [scan_successor $net]
+  while {$flop ne ""} {
+    lappend order $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  lappend chains $order
+}
+
+# ----------------------------------------------------------------------------
+# Synchroniser pairs
+# ----------------------------------------------------------------------------
+
+# A first stage is a flop whose D is driven, through buffers, by a reset
+# port, and its chain successor is then its second stage.
+proc from_reset_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {rst_n ctl_rst_n}} {
+        return 1
+      }
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# New order
+# ----------------------------------------------------------------------------
+
+set new_chains {}
+set boundaries_before 0
+set boundaries_after 0
+foreach order $chains {
+  set units {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set flop [lindex $order $index]
+    if {[from_reset_port [[$flop findITerm D] getNet]]} {
+      lappend units [list $flop [lindex $order [incr index]]]
+    } else {
+      lappend units [list $flop]
+    }
+  }
+
+  set groups [dict create]
+  set leaves {}
+  foreach unit $units {
+    set leaf [clock_net [lindex $unit 0]]
+    if {![dict exists $groups $leaf]} {
+      lappend leaves $leaf
+      dict set groups $leaf {}
+    }
+    dict lappend groups $leaf {*}$unit
+  }
+  set reordered {}
+  foreach leaf $leaves {
+    lappend reordered {*}[dict get $groups $leaf]
+  }
+  if {[llength $reordered] != [llength $order]} {
+    utl::error FLW 913 "a chain of [llength $order] flops was reordered to [llength $reordered]"
+  }
+
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[clock_net [lindex $order $index]] ne [clock_net [lindex $order [expr {$index - 1}]]]} {
+      incr boundaries_before
+    }
+    if {[clock_net [lindex $reordered $index]] ne [clock_net [lindex $reordered [expr {$index - 1}]]]} {
+      incr boundaries_after
+    }
+  }
+  lappend new_chains $reordered
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  set reordered [lindex $new_chains $chain]
+  set last_net [[[lindex $order end] findITerm QN] getNet]
+
+  # the input, on the chain's end or behind its buffers, of the buffer
+  # that drives scan_out
+  set scan_out_input [scan_out_input $last_net "scan_out\[$chain\]"]
+  if {$scan_out_input eq ""} {
+    utl::error FLW 914 "chain $chain: no buffer to scan_out from [$last_net getName]"
+  }
+
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  $scan_out_input disconnect
+
+  set previous [$block findNet "scan_in_buffered_$chain"]
+  foreach flop $reordered {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $scan_out_input connect $previous
+
+  puts $report "chain $chain length [llength $reordered]"
+  foreach flop $reordered {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+
+# Buffers that only fed scan inputs now drive nothing
+set removed 1
+set buffers_removed 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      continue
+    }
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr buffers_removed
+    set removed 1
+  }
+}
+
+utl::report "Scan restitch: $buffers_removed buffers without loads removed"
+utl::report "Scan restitch: changes of leaf net along the chains $boundaries_before before, $boundaries_after after"
