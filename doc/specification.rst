@@ -476,6 +476,15 @@ port ``clk`` and ``test_mode`` holds every ICG open, the ``ctl_clk`` gate
 included, so every register shifts on ``scan_clk``. Sixteen chains run from
 ``scan_in[15:0]`` to ``scan_out[15:0]``.
 
+The chains are first stitched by location after global placement, each
+over a vertical strip of equal flop count, so that both ends lie near the
+scan pins on the south edge. Once the clock tree is built, each chain keeps
+its flops but takes them leaf net by leaf net, because two neighbours on
+different leaf nets see the tree's skew on their shift path and need hold
+buffers. A synchroniser's first stage is always followed by its own second
+stage, and no chain ends on a first stage. On layout run 016 this cut the
+hold buffers at the tree stage from 8,701 to 2,363.
+
 9 Hazard rules
 ==============
 
@@ -822,9 +831,9 @@ centre of the band (118.6, 41.7 um). Every sink hangs below the second
 buffer, the SRAM clock pins through their wrapper gates like the gated
 registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
 leaves aimed at a slew of 60 ps at SS, since sign-off allows 60 ps at TT,
-where the same tree is faster. On layout run 014 the
-insertion delay of ``clk`` is 335.4 ps at SS with 54.4 ps of skew, and that
-of ``ctl_clk`` 339.3 ps with 31.5 ps.
+where the same tree is faster. On layout run 016 the insertion delay of
+``clk`` is 330.5 ps at SS with 53.5 ps of skew, and that of ``ctl_clk``
+332.6 ps with 31.1 ps.
 
 Gating uses one level of ICGs near their registers and macros, with an enable
 per register bank or per macro and ``test_mode`` on the ICG's test enable.
@@ -909,16 +918,16 @@ buffers that reach free registers and gates took about 2.1 mW of its
 was then sized by load, the egress output registers got gates, the RTL
 change of section 11.1 gated the tracker and the read path, and cells with
 50 ps of slack were recovered to RVT. The table gives the power runs of
-layout run 014 at SS.
+layout run 016 at SS.
 
-.. table:: Power of layout run 014
+.. table:: Power of layout run 016
 
    ============== ================= ================
    run            standard cells    share of full
    ============== ================= ================
-   full load      23.44 mW
-   idle           3.09 mW           13.2%
-   quarter load   7.02 mW           29.9%
+   full load      23.25 mW
+   idle           3.07 mW           13.2%
+   quarter load   6.98 mW           30.0%
    ============== ================= ================
 
 The ten macros add 4.06 mW at full load. SLVT cells are 0.8% of the

@@ -13,3 +13,5 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 012,whole sign-off of run 011,6.9,0.0,8.5,9,0,23343
 013,GDS and sign-off in part,5.6,0.0,5.5,5,0,23131
 014,GDS and whole sign-off,15.8,0.0,5.9,28,0,23084
+015,ECO round on run 014 (flow extraction),1.1,0.0,5.0,incremental,0,23084
+016,GDS and whole sign-off,15.4,0.0,9.4,20,0,22571
