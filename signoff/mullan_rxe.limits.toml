@@ -115,3 +115,13 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_block"
 max    = 5.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 237.168 x 167.400 um, 1.4:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 39701.0
+max    = 39703.0
