@@ -5,7 +5,7 @@ A hook ahead of the floorplan (``flow/dont_use.tcl``) applies the flow's
 cell list, RVT included, before the floorplan's repair. That repair then
 sizes cells up and moves the latest ones to SLVT, and no cell to RVT. The
 netlist is the synthesis of the RTL at 66,179 cells and 13,555 registers,
-which gatesyn already estimated 115 ps short of the clock.
+whose synthesis timing estimate was already 115 ps short of the clock.
 
 Run 005 placed the same netlist with RVT open, as in run 001, to compare
 the two settings on one netlist.
