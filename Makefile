@@ -36,6 +36,7 @@ include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
 include tools/views.mk
 include tools/eco.mk
+include scripts/handoff.mk
 
 .PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 

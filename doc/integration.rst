@@ -18,10 +18,21 @@ per lane of its 200 GbE port. Every copy is the same hardened block,
 ``mullan_rxe``, in ASAP7, signed off once and placed eight times.
 
 The ports and registers are specified in "Mullan-RXE interface", and the
-structure and budgets in "Mullan-RXE specification".
+structure and budgets in "Mullan-RXE specification". The chip team places,
+powers, clocks and times the block from the hand-off views of section 8 and
+from these notes.
+
+The figures come from layout run 016.
+
+Every table that gives figures of the layout is written by ``make
+integration-tables`` from the files of one layout run and its sign-off, and
+names that run. A figure marked (est.) rests on the SRAM model (section 10.1).
 
 2 Ports
 =======
+
+2.1 Interfaces
+--------------
 
 The ports are grouped by interface below. A budget applies to both directions
 of its interface and counts from the mean clock arrival at the block's
@@ -45,20 +56,32 @@ with the loads listed.
 
 The budget of 290 ps applies to ``ctl_phase``. The ingress budget assumes that
 the TCP offload engine abuts the west edge, and the egress budget that the DMA
-engine is one channel away. The test ports
-are timed in shift mode on ``scan_clk`` (100 MHz on ``clk``) and held at 0 in
-operation.
+engine is one channel away. The test ports are timed in shift mode on
+``scan_clk`` (100 MHz on ``clk``) and held at 0 in operation.
+
+2.2 Pin map
+-----------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Each pin is a rectangle at the outline, one track wide and 0.084 um deep, on
+M4 at the west and east sides and on M5 at the south side. The north side has
+no pins.
 
 3 Clocks
 ========
 
+3.1 Clock pin and phase
+-----------------------
+
 ``clk`` runs at 1.03125 GHz and enters at the pin at the southwest corner,
-next to the NIC's clock generator. Its insertion delay inside the block is at
-most 350 ps and its skew at most 80 ps, so that it can be balanced with the
-other engines.
+next to the NIC's clock generator. Its insertion delay inside the block must
+stay within 350 ps and its skew within 80 ps.
 
 The AXI4-Lite port runs on ``ctl_clk``, ``clk`` divided by two inside the
-block by a clock gate (insertion delay at most 420 ps). The AXI4-Lite master
+block by a clock gate (insertion delay within 420 ps). The AXI4-Lite master
 must use a 515.625 MHz clock whose rising edges fall on rising edges of
 ``clk``. The clock generator drives ``ctl_phase`` high in exactly the ``clk``
 cycles that begin at a rising edge of the master's clock and low in the
@@ -67,6 +90,25 @@ cycle, so every rising edge of ``ctl_clk`` falls on a rising edge of the
 master's clock. A ``ctl_phase`` that is high in the other cycles puts
 ``ctl_clk`` in the opposite phase, and every AXI4-Lite output then changes
 half a master cycle early. No reset stops ``ctl_clk`` or changes its phase.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-pins
+   :end-before: .. end clock-pins
+
+3.2 Insertion delay
+-------------------
+
+The chip balances its clock tree at the ``clk`` pin of each copy against the
+other engines. ``ctl_clk`` and ``scan_clk`` are derived from the same pin
+inside the block and need no pin of their own. The port budgets of section 2.1
+count from the mean arrival at the block's registers, so to keep them the
+chip's tree must deliver ``clk`` to each copy's pin earlier than to the
+registers of the TCP offload engine and the DMA engine by that mean arrival,
+at every corner.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
 
 4 Resets
 ========
@@ -87,40 +129,107 @@ cycles after both are released.
 5 Placement on the die
 ======================
 
+5.1 Orientation and origin
+--------------------------
+
 Each copy is placed in orientation R0, so that its clock pin stays at the
 southwest corner next to the clock generator, its ingress edge faces the TCP
 offload engine on the west, and its egress edge faces the channel to the DMA
-engine on the east. Control and test pins are on the south edge. The block
-routes signals on M1 to M7, so the chip may route over it on M8 and M9 for
-power only.
+engine on the east. The ten SRAM macros stand in a row along the north edge,
+flush with it. The outline is a rectangle of about 1.4 to 1, fixed at RTL
+freeze, and its size is given with the pin map.
 
-The outline is a rectangle of 1.4 to 1, planned at about 215 by 155 um, and
-is fixed at RTL freeze from the synthesised area. The ten SRAM macros stand in
-a row along the north edge.
+The block's power mesh was signed off for one bump pattern (section 6.1).
+Every copy must therefore be placed with its origin at the same offset from
+the chip's bump grid, and two copies can only stand a whole number of bump
+pitches apart.
+
+5.2 Halo and keep-outs
+----------------------
+
+The block uses M1 to M7 for its cells and signals up to the outline, and its
+own M8 and M9 mesh covers it. The chip must keep the rules below around every
+copy.
+
+.. table:: Keep-outs around the block
+
+   ==================== ============================================================
+   where                rule
+   ==================== ============================================================
+   over the block       no chip wiring on M1 to M7
+   over the block       on M8 and M9, only the bumps and their vias onto the
+                        block's M9 straps, at the positions of section 6.1
+   around the outline   a placement halo of 1 um on every side, free of chip cells,
+                        because the block's cells, rails and macros may reach the
+                        outline
+   west, south, east    no chip blockage on the pin layer within the halo, so that
+                        every chip wire runs straight onto its pin on its track
+   bump pads            where a pad reaches past the outline (section 6.1), the
+                        neighbour leaves that area to it
+   ==================== ============================================================
+
+The halo is the one that the block keeps around its own SRAM
+macros. The TCP offload engine can stand at the halo's edge, which is the
+abutment that the ingress budget assumes.
+
+The table below gives what the layout has at each edge, from which the halo
+follows.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin edges
+   :end-before: .. end edges
 
 6 Power grid
 ============
 
-The block's M8 and M9 mesh is built for package bumps at a pitch of 50 um in
-both directions for each rail, with VDD and VSS offset by 25 um in x and y.
-Sign-off feeds each rail only at the M9 strap points under each bump's 16 um
-pad. Every copy must therefore be placed with its origin on the same bump
-grid, at the offset for which it was signed off, so that its M9 straps lie
-under the bumps.
+6.1 Bumps and supply pins
+-------------------------
 
-Static IR drop inside the block is held to 2.4% per rail at full load, which
-is 3% at 1.25 times full load. This is the block's own share, measured from
-the M9 strap points down to the cells. The drop in the package and the bumps
-is the chip's and is not included.
+M1 and M2 carry the rails, M5 and M6 the core straps, M7 a coarse mesh, and M8
+and M9 the mesh under the bumps. Each rail's bumps form a square grid, with
+the VDD and VSS grids offset by half a pitch in x and in y, and each bump
+lies over an M9 strap of its rail and an M8 strap crossing it. Sign-off feeds
+each rail only at the M9 strap under each bump's pad, so the chip's bumps must
+stand exactly at the positions below.
 
-7 Hand-off views
+.. include:: integration_tables.rst
+   :start-after: .. begin bumps
+   :end-before: .. end bumps
+
+6.2 Static drop
+---------------
+
+The chip's budget for static drop is 3% of the supply per rail at 1.25 times
+full-load power, from the bumps to the cells. Static drop is proportional to
+current, so the block's share at 1.25 times full load is 1.25 times its drop
+at full load. Sign-off holds the block's own drop, from the M9 strap points
+under the bumps to the cells, to 2.4% per rail at full load. What the block
+does not use is left for the levels above it, the chip's grid, the bumps and
+the package.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+7 Power
+=======
+
+The power corner is SS at 0.63 V and 100 C. Full load is the testbench's
+workload run of back-to-back 64-byte segments on alternating connections, the
+idle run keeps the clock running with no traffic and no SRAM enabled, and the
+quarter-load run sends one connection at 25% of line rate. Standard-cell power
+is the total less the macros'.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+8 Hand-off views
 ================
 
 ``make views`` builds the views below from the routed database of the
 block into ``build/views/VARIANT``, one corner's Liberty in each session of
-the layout tool. The SRAM macros are the kit's ``fakeram`` models, which carry no
-layout and only typical power figures, so every view that includes them rests
-on an abstract and its power figures are estimates.
+the layout tool.
 
 .. table:: Hand-off views
 
@@ -128,17 +237,22 @@ on an abstract and its power figures are estimates.
    view       content
    ========== ======================================================================
    GDS        layout merged with the kit's standard cells, macros as abstracts
-   LEF        abstract with pins on their edges, M1 to M7 blocked, M8 and M9 power
+   LEF        abstract with the pins of section 2.2 and 6.1, obstructions over
+              the block
    Liberty    timing model of the ports, per corner (SS, TT, FF) in mode func
    netlist    Verilog of the routed block, scan chains and clock tree included
    SPEF       parasitics of the routed block, from the platform's extraction rules
    SDC        constraints of the block by mode (func, shift)
    ========== ======================================================================
 
-8 Firmware sequences
+The supply pins of the abstract are those of the table in section 6.1. The
+positions of the M9 straps are those of the bump columns, and the DEF of the
+routed block holds them as special wiring.
+
+9 Firmware sequences
 ====================
 
-8.1 Rules
+9.1 Rules
 ---------
 
 Firmware reads STATUS.busy as 0 before every write of CMD, and writes every
@@ -148,7 +262,7 @@ been made, a key update included, must be repeated from its first register
 write. Completion is seen as STATUS.busy falling, or as IRQ_STATUS.done with
 its enable set. STATUS.error and STATUS.aborted then give the outcome.
 
-8.2 Connection setup
+9.2 Connection setup
 --------------------
 
 1. Write KEY0 to KEY3, SUBKEY0 to SUBKEY3 (H = E(K, 0)) and IV0 to IV2.
@@ -161,7 +275,7 @@ its enable set. STATUS.error and STATUS.aborted then give the outcome.
 If the next segment does not start at TCP_SEQ, the connection goes to SEARCH
 and resynchronises as below.
 
-8.3 Resynchronisation
+9.3 Resynchronisation
 ---------------------
 
 1. On ``irq`` with IRQ_STATUS bit 0 set, read CAND_INFO and CAND_SEQ, then
@@ -179,7 +293,7 @@ Decryption starts at the first record header after the confirm has taken
 effect. If RD_STATE.pdu_stale is set afterwards, PDU_SEQ had already passed,
 and the PDU position is found again at the next confirm or setup.
 
-8.4 Key update
+9.4 Key update
 --------------
 
 A KeyUpdate record ends with a record-end beat with tag status 3, and the
@@ -188,9 +302,34 @@ connection is then in TRACK with the next record header as its candidate
 
 1. Write KEY0 to KEY3, SUBKEY0 to SUBKEY3 and IV0 to IV2 with the new
    traffic keys, then CMD with opcode 4 (REKEY).
-2. Confirm the candidate as in section 8.3, with RSEQ 0.
+2. Confirm the candidate as in section 9.3, with RSEQ 0.
 
 The engine cannot see a key update in bytes that leave raw. If one ends while
 a confirm is pending, the first decrypted record fails its tag and the
 connection returns to TRACK at its end in nearly every case. Firmware then
 loads the new key and confirms again.
+
+10 Estimates and limits
+=======================
+
+10.1 Figures on the SRAM model
+------------------------------
+
+The SRAM macros are the kit's ``fakeram`` models. Their Liberty gives the
+typical corner alone, with typical power figures, and their abstract carries
+no layout. Slack on the paths to and from the macros, their power, the static
+drop that this power causes and the clock arrival at their pins are therefore
+estimates at every corner. Sign-off counts each macro for the drop at a fixed
+figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
+256x64).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin estimates
+   :end-before: .. end estimates
+
+10.2 Known limits
+-----------------
+
+.. include:: integration_tables.rst
+   :start-after: .. begin limits
+   :end-before: .. end limits
