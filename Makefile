@@ -144,9 +144,12 @@ gds: flow-inputs
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The run's figures go to runs/signoff.csv.
+# SIGNOFF_FLAGS="--record --release" makes the release run.
+SIGNOFF_FLAGS ?= --record
+
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --record \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory -k checks scan-flush xprop || status=1; \
 	exit $$status

@@ -46,11 +46,15 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Power
 # ----------------------------------------------------------------------------
 
+# Power and drop are taken over the full-load part of the workload run,
+# from its first to its last accepted ingress beat, as the bench prints them.
 # Each rail is fed only at its bumps, 50 um apart with VDD and VSS 25 um
 # apart: five points on the M9 strap under each bump's 16 um pad. The
 # points follow flow/pdn.tcl for the 237.168 x 167.400 um outline
 # (flow/floorplan.py writes them).
 [power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 sources.VDD = [
   ["M9", 6.084, 8.7], ["M9", 6.084, 12.7], ["M9", 6.084, 16.7], ["M9", 6.084, 50.7],
   ["M9", 6.084, 54.7], ["M9", 6.084, 58.7], ["M9", 6.084, 62.7], ["M9", 6.084, 66.7],
