@@ -24,3 +24,17 @@ integration-tables:
 	  --out $(HANDOFF_DIR)/$(notdir $(HANDOFF_TABLES)) > $(HANDOFF_DIR)/integration_tables.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/integration_tables.log; test $$status -eq 0
 	cp $(HANDOFF_DIR)/$(notdir $(HANDOFF_TABLES)) $(HANDOFF_TABLES)
+
+# ----------------------------------------------------------------------------
+# Drop map
+# ----------------------------------------------------------------------------
+
+# Both rails of the sign-off run side by side, VDD left, on one colour
+# scale. The supply is the power corner's (SS, 0.63 V).
+HANDOFF_SUPPLY ?= 0.63
+
+.PHONY: ir-map
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv \
+	  --supply $(HANDOFF_SUPPLY) --out doc/ir_map.png
