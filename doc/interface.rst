@@ -428,9 +428,8 @@ before the CMD write.
 
 With segments of 64 bytes or more on any mix of connections, records of at
 least 24 bytes (seven bytes of content) and ``m_axis_tready`` high, the
-engine accepts on average at least 16 bytes every 5 cycles. The one
-exception is an unbroken run of 38-byte records (16 bytes of content),
-whose four GHASH folds take 12 cycles, or 5.05 cycles per 16 bytes.
+engine accepts on average at least 16 bytes every 5 cycles, with no
+exception by record length.
 
 With an empty engine and ``m_axis_tready`` high, the beats that the first
 ingress beat of a segment produces leave within 32 cycles of its

@@ -157,21 +157,93 @@ margin in the worst case.
 4.2 GHASH
 ---------
 
-The fold count F is 4 for N = 2 and 3 for N = 3. A record with c bytes of
-content has c + 1 bytes of inner plaintext, so n = ceil((c + 1) / 16)
-ciphertext blocks and 3 (n + 2) GHASH cycles at F = 3. On the wire it takes
+The fold count F is 4 for N = 2 and 3 for N = 3, and each fold takes a chunk
+of W = ceil(128 / F) bits of X. A record with c bytes of content has c + 1
+bytes of inner plaintext, so n = ceil((c + 1) / 16) ciphertext blocks. The
+header block starts on a zero hash and holds 40 bits, so it needs one fold
+when W >= 40. At F = 3 a record therefore takes 3n + 4 GHASH cycles (one for
+the header, three for each ciphertext block and three for the lengths
+block), and at F = 4 it takes 4 (n + 2). On the wire the record takes
 c + 22 bytes (header 5, type byte 1, tag 16), for which the target allows
-5 (c + 22) / 16 cycles. The hash keeps up when 48 (n + 2) <= 5 (c + 22).
+5 (c + 22) / 16 cycles. At F = 3 the hash keeps up when
+16 (3n + 4) <= 5 (c + 22).
 
 This holds for every record with at least 7 bytes of content (24 bytes of
-record length), with one exception. A record with exactly 16 bytes of content
-(33 bytes of record length) needs two ciphertext blocks, 12 cycles against
-11.9, so an unbroken run of such records is accepted at 5.05 cycles per 16
-bytes. Every other length from 24 bytes up meets the target, and from 32 bytes
-of content up the margin grows with the length. Records shorter than 24 bytes
-are alerts and key updates, which leave the fast path (section 9.3).
+record length). The margin is smallest at 16 bytes of content, where two
+ciphertext blocks take 10 cycles against 11.875, and it grows by 2 cycles
+with every further 16 bytes. At 7 bytes the record takes 7 cycles against
+9.06. The rest of the margin is taken by the cycles of section 4.3. Records
+shorter than 24 bytes are alerts and key updates, which leave the fast path
+(section 9.3).
 
-4.3 Sizing parameter
+4.3 Record rate
+---------------
+
+Short records are limited by the GHASH unit and the keystream ring, and not
+by the record tracker. Beside its folds, the GHASH unit spends cycles at
+every segment start, where it reads the connection's partial block from the
+stage macros and H and Y from the context macros, and while its packer
+gathers the bytes of the next block. With 64-byte segments of two
+alternating connections every segment changes connection, which gives 0.45
+segment starts per record at 7 bytes of content and 0.59 at 16 bytes.
+
+The GHASH unit works as follows, and none of these steps changes an output:
+
+1. The header block is multiplied in one fold when W >= 40. The folder
+   moves its 40 bits up by (F - 1) W degrees into the highest chunk, and
+   ``mrx_clmul`` stops after that fold.
+2. A segment start reads the stage macros ahead of the previous segment's
+   write-back, which waits one cycle in the partial block register. The two
+   keep their order when they are for the same connection.
+3. H and Y of a new segment are read as soon as the operation register is
+   empty, before the segment's first operation arrives.
+4. A spare operation register lets the packer form the next operation while
+   the first one waits for the multiplier.
+
+The account below gives the cycles per record in the record-rate runs of
+section 4.5, from the first to the last accepted ingress beat, for the
+design before these steps (commit 789f379) and with them. The units overlap,
+so only the GHASH rows add up to the cycles per record. A ring entry keeps
+the ring busy for 3.33 cycles.
+
+.. table:: Cycle account per record
+
+   ============================================ ========= ========= ========= =========
+   item                                         7 bytes   7 bytes   16 bytes  16 bytes
+                                                before    after     before    after
+   ============================================ ========= ========= ========= =========
+   cycles per record                            11.23     8.44      14.92     11.71
+   cycles per 16 bytes                          5.98      4.47      6.12      4.80
+   ingress, ``s_axis_tready`` low               7.47      4.66      10.05     6.84
+   record tracker, header regions               1.54      1.55      1.53      1.54
+   record tracker, body regions                 3.98      4.01      5.23      5.23
+   record tracker, context loads                0.47      0.48      0.61      0.61
+   record tracker, held by a keystream request  4.02      2.33      7.54      4.33
+   record tracker, held by a full beat FIFO     1.21      0.08      0.00      0.00
+   keystream ring, entries                      2.17      2.19      3.31      3.32
+   keystream ring, busy cycles                  7.23      7.30      11.03     11.07
+   GHASH, header folds                          3.02      1.01      3.02      1.01
+   GHASH, ciphertext and lengths folds          6.03      6.08      8.93      8.95
+   GHASH, idle while H and Y are read           0.90      0.41      1.17      0.64
+   GHASH, idle at a stage read                  0.43      0.08      0.65      0.04
+   GHASH, idle while the packer gathers         0.51      0.45      0.79      0.49
+   GHASH, idle on a lone tag or write-back      0.34      0.42      0.36      0.58
+   GHASH packer, held by the operation register 2.58      0.18      3.87      1.20
+   decrypt, held for keystream or tag result    1.87      2.35      2.08      3.90
+   ============================================ ========= ========= ========= =========
+
+Before the change the GHASH unit was binding. It spent three folds on the
+header and 2.2 (7 bytes) to 3.0 (16 bytes) idle cycles per record, most of
+them at segment starts, and its packer stood behind the single operation
+register. The record tracker's waits were back-pressure from it. Decrypt
+trails GHASH, so the keystream blocks that the tracker had requested stayed
+reserved in the decrypt FIFO until GHASH had passed their beats. With the
+change the ring is busy for 11.07 of the 11.71 cycles of a 16-byte record
+and binds there, and the GHASH unit folds for 9.96 of them. At 7 bytes
+both stay below 87%. The change adds 1,420 cells (2.1%), most of them in
+the spare operation register.
+
+4.4 Sizing parameter
 --------------------
 
 ROUND_UNITS is planned at 3 and stays a parameter with the values 2 and 3. The
@@ -228,8 +300,8 @@ N = 3 is therefore the only value that meets the throughput goal, and
 ROUND_UNITS is 3. Scan, the clock tree and repair add about 10% more
 (72,961 cells after placement in layout run 006).
 
-4.4 Measured figure
--------------------
+4.5 Measured figures
+--------------------
 
 The testbench's full-load run prints ``FIGURE cycles_per_block``: the cycles
 from the first to the last accepted ingress beat, times 16, over the TCP
@@ -237,6 +309,13 @@ payload bytes accepted (record headers and tags included). The source is
 always valid, ``m_axis_tready`` is high and records are 64 bytes to 16 KB
 long. The limit is 5.0, and the sign-off limits carry it as
 ``bench_cycles_per_block``.
+
+The small run and the record-rate runs print ``FIGURE
+small_cycles_per_block``, measured in the same way over 64-byte segments of
+two alternating connections. In the small run the records hold 7 to 30
+bytes of content. ``make record-rate`` writes one case per content length
+with ``model/rate_cases.py``, every record of that length, for 7 to 40, 48,
+64, 100 and 300 bytes, and fails when a length gives more than 5.0.
 
 5 Memories
 ==========

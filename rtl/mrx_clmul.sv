@@ -14,6 +14,12 @@
 // high exactly FOLDS cycles after the start cycle and busy is already low
 // then, which lets the next product start in the done cycle. Because of
 // this, x and h must arrive early in the cycle, close to a register.
+//
+// A start with single set takes one fold and is done in the next cycle.
+// Its x must be zero outside the highest chunk, which then holds the whole
+// operand moved up by (FOLDS - 1) W degrees, so the result is the operand
+// times h and not that shifted product. single defaults to 0, so an
+// instance without it always folds FOLDS times.
 
 module mrx_clmul #(
   parameter int FOLDS = 3
@@ -21,6 +27,7 @@ module mrx_clmul #(
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
+  input  logic         single = 1'b0,
   input  logic [127:0] x,
   input  logic [127:0] h,
   output logic         busy,
@@ -66,9 +73,9 @@ module mrx_clmul #(
       done <= 1'b0;
       count <= '0;
     end else begin
-      done <= last_fold;
+      done <= last_fold | (take & single);
       if (take) begin
-        busy <= 1'b1;
+        busy <= ~single;
         count <= 3'd1;
       end else if (last_fold) begin
         busy <= 1'b0;

@@ -90,6 +90,7 @@ module mrx_ghash #(
   logic         length_pending;
   logic [14:0]  length_value;
   logic         stage_pending;
+  logic         stage_blocked;
 
   // operation towards the folder
   logic         op_valid;
@@ -100,6 +101,15 @@ module mrx_ghash #(
   logic         op_continue;
   logic         op_write;
   logic         op_taken;
+
+  // second operation, formed while the first waits
+  logic         spare_valid;
+  logic [2:0]   spare_kind;
+  logic [127:0] spare_block;
+  logic [7:0]   spare_conn;
+  logic         spare_load;
+  logic         spare_continue;
+  logic         spare_write;
 
   // --------------------------------------------------------------------------
   // Byte kinds and block offsets
@@ -221,13 +231,16 @@ module mrx_ghash #(
   logic final_step;
   logic emit_flush;
 
-  assign op_free = ~op_valid | op_taken;
+  assign op_free = ~spare_valid | op_taken;
   assign segment_start = beat_valid & beat_first & ~pack_started & ~pack_loading;
   assign pack_forward = pack_valid & (pack_conn == beat_conn);
   assign need_stage = segment_continue & ~pack_forward;
 
-  // stage read at a segment start, never in the cycle of the stage write
-  assign stage_read = segment_start & segment_valid & need_stage & ~stage_pending;
+  // The stage read of a segment start goes ahead of the previous segment's
+  // write-back, which waits a cycle in partial, unless both are for the
+  // same connection.
+  assign stage_blocked = stage_pending & (stage_write_conn == beat_conn);
+  assign stage_read = segment_start & segment_valid & need_stage & ~stage_blocked;
   assign stage_read_conn = beat_conn;
 
   assign pack_type = step_boundary & is_type[step_last];
@@ -246,14 +259,14 @@ module mrx_ghash #(
       stage_pending <= 1'b0;
       pointer <= '0;
     end else begin
-      stage_pending <= 1'b0;
+      stage_pending <= stage_pending & stage_read;
       if (pack_loading) begin
         pack_loading <= 1'b0;
         pack_started <= 1'b1;
       end else if (segment_start && segment_valid) begin
         if (!need_stage) begin
           pack_started <= 1'b1;
-        end else if (!stage_pending) begin
+        end else if (!stage_blocked) begin
           pack_loading <= 1'b1;
         end
       end else if (step_go) begin
@@ -277,7 +290,7 @@ module mrx_ghash #(
           length_pending <= pack_type;
         end
       end
-      if (segment_start && segment_valid && (!need_stage || !stage_pending)) begin
+      if (segment_start && segment_valid && (!need_stage || !stage_blocked)) begin
         pack_valid <= 1'b1;
       end else if (invalidate && invalidate_conn == pack_conn) begin
         pack_valid <= 1'b0;
@@ -287,10 +300,10 @@ module mrx_ghash #(
 
   // A beat leaves when its last step is taken.
   assign beat_pop = step_go & ((length_pending & (pointer >= count)) | (~length_pending & step_ends_beat));
-  assign segment_pop = segment_start & segment_valid & (~need_stage | ~stage_pending);
+  assign segment_pop = segment_start & segment_valid & (~need_stage | ~stage_blocked);
 
   always_ff @(posedge clk) begin
-    if (segment_start && segment_valid && (!need_stage || !stage_pending)) begin
+    if (segment_start && segment_valid && (!need_stage || !stage_blocked)) begin
       pack_conn <= beat_conn;
       pack_continue <= segment_continue;
       pack_touched <= segment_continue;
@@ -328,43 +341,82 @@ module mrx_ghash #(
     end
   end
 
-  assign stage_write = stage_pending;
+  assign stage_write = stage_pending & ~stage_read;
   assign stage_write_data = partial;
 
   // --------------------------------------------------------------------------
-  // Operation register
+  // Operation register and spare
   // --------------------------------------------------------------------------
 
   logic [63:0] length_bits;
 
   assign length_bits = {46'h0, length_value - 15'd16, 3'b000};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op_valid <= 1'b0;
-    end else if (step_go && (step_emits || emit_flush)) begin
-      op_valid <= 1'b1;
-    end else if (op_taken) begin
-      op_valid <= 1'b0;
+  logic         op_write_enable;
+  logic         head_free;
+  logic         head_from_spare;
+  logic         head_from_new;
+  logic         spare_from_new;
+  logic [2:0]   new_kind;
+  logic [127:0] new_block;
+
+  // The packer fills the operation register when it is free at the end of
+  // the cycle and holds nothing behind it, and the spare otherwise.
+  assign op_write_enable = step_go & (step_emits | emit_flush);
+  assign head_free = ~op_valid | op_taken;
+  assign head_from_spare = head_free & spare_valid;
+  assign head_from_new = head_free & ~spare_valid & op_write_enable;
+  assign spare_from_new = op_write_enable & ~head_from_new;
+
+  always_comb begin
+    if (length_pending) begin
+      new_kind = OpLength;
+      new_block = {64'd40, length_bits};
+    end else if (emit_flush) begin
+      new_kind = OpNone;
+      new_block = '0;
+    end else begin
+      new_kind = step_kind;
+      new_block = placed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_go && (step_emits || emit_flush)) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      op_valid <= head_from_spare | head_from_new | (op_valid & ~op_taken);
+      spare_valid <= spare_from_new | (spare_valid & ~head_from_spare);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_spare) begin
+      op_conn <= spare_conn;
+      op_load <= spare_load;
+      op_continue <= spare_continue;
+      op_write <= spare_write;
+      op_kind <= spare_kind;
+      op_block <= spare_block;
+    end else if (head_from_new) begin
       op_conn <= pack_conn;
       op_load <= ~pack_ops;
       op_continue <= pack_continue;
       op_write <= final_step;
-      if (length_pending) begin
-        op_kind <= OpLength;
-        op_block <= {64'd40, length_bits};
-      end else if (emit_flush) begin
-        op_kind <= OpNone;
-        op_block <= '0;
-      end else begin
-        op_kind <= step_kind;
-        op_block <= placed;
-      end
+      op_kind <= new_kind;
+      op_block <= new_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_from_new) begin
+      spare_conn <= pack_conn;
+      spare_load <= ~pack_ops;
+      spare_continue <= pack_continue;
+      spare_write <= final_step;
+      spare_kind <= new_kind;
+      spare_block <= new_block;
     end
   end
 
@@ -390,6 +442,10 @@ module mrx_ghash #(
   logic         folding;
   logic         fold_forward;
   logic         load_now;
+  logic         preload;
+  logic         fetch;
+  logic         fetch_partial;
+  logic         pack_is_fold;
   logic         write_now;
   logic         execute;
   logic         behind;
@@ -413,6 +469,14 @@ module mrx_ghash #(
   // on the last fold of the previous segment. The multiplier holds its own
   // copy of H, and that fold's Y goes back straight from its output.
   assign load_now = op_valid & op_load & ~fold_forward & ~load_wait & ~write_now;
+
+  // A new segment's H and Y are also read before its first operation, once
+  // the operation register is empty. A Y still on its way back for the same
+  // connection is waited for.
+  assign preload = (pack_started | pack_loading) & ~pack_ops & ~op_valid & ~load_wait & ~write_now
+                 & ~(fold_valid & pack_is_fold)
+                 & ~((multiply_busy | fold_write) & (fold_write_conn == pack_conn));
+  assign fetch = load_now | preload;
   assign execute = op_valid & ~load_wait & ~multiply_busy & (~op_load | fold_forward) & ~((op_kind == OpTag) & result_full);
 
   // A tag or a write-back behind the fold in flight is taken at once and
@@ -421,23 +485,31 @@ module mrx_ghash #(
   assign behind = op_valid & multiply_busy & ~op_load & ~folding & ~tag_waiting & ~((op_kind == OpTag) & result_full);
   assign op_taken = execute | behind;
   assign multiply_start = execute & folding;
-  assign multiply_x = (op_kind == OpHeader) ? op_block : hash_now ^ op_block;
 
-  assign hash_read = load_now;
-  assign hash_read_partial = op_continue;
-  assign hash_read_conn = op_conn;
+  // The five header bytes start on a zero hash and fill no more than the
+  // lowest chunk, so with W >= 40 they take a single fold.
+  localparam int ChunkBits = (128 + FOLDS - 1) / FOLDS;
+  localparam bit HeaderSingle = (ChunkBits >= 40);
+  localparam int HeaderShift = HeaderSingle ? (FOLDS - 1) * ChunkBits : 0;
+
+  assign multiply_x = (op_kind == OpHeader) ? (op_block >> HeaderShift) : hash_now ^ op_block;
+
+  assign hash_read = fetch;
+  assign hash_read_partial = preload ? pack_continue : op_continue;
+  assign hash_read_conn = preload ? pack_conn : op_conn;
 
   mrx_clmul #(
     .FOLDS (FOLDS)
   ) u_clmul (
-    .clk   (clk),
-    .rst   (rst),
-    .start (multiply_start),
-    .x     (multiply_x),
-    .h     (subkey),
-    .busy  (multiply_busy),
-    .done  (multiply_done),
-    .z     (product)
+    .clk    (clk),
+    .rst    (rst),
+    .start  (multiply_start),
+    .single (HeaderSingle && op_kind == OpHeader),
+    .x      (multiply_x),
+    .h      (subkey),
+    .busy   (multiply_busy),
+    .done   (multiply_done),
+    .z      (product)
   );
 
   always_ff @(posedge clk) begin
@@ -448,7 +520,7 @@ module mrx_ghash #(
       fold_valid <= 1'b0;
       fold_write <= 1'b0;
     end else begin
-      load_wait <= load_now;
+      load_wait <= fetch;
       if (load_wait) begin
         fetched <= 1'b1;
       end else if (execute) begin
@@ -475,28 +547,27 @@ module mrx_ghash #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_now) begin
-      fold_conn <= op_conn;
+    if (fetch) begin
+      fold_conn <= hash_read_conn;
+      fetch_partial <= hash_read_partial;
     end
   end
 
   // The compares are made on the registers, so that the late operation
-  // write and load only select among them.
-  logic op_write_enable;
-  logic pack_is_op;
-  logic pack_is_fold;
-
-  assign op_write_enable = step_go & (step_emits | emit_flush);
-  assign pack_is_op = (pack_conn == op_conn);
+  // write and load only select among them. A preload needs an empty
+  // operation register, and a load an operation register that stays.
   assign pack_is_fold = (pack_conn == fold_conn);
 
   always_ff @(posedge clk) begin
-    case ({op_write_enable, load_now})
-      2'b11: same_conn <= pack_is_op;
-      2'b10: same_conn <= pack_is_fold;
-      2'b01: same_conn <= 1'b1;
-      default: same_conn <= (op_conn == fold_conn);
-    endcase
+    if (head_from_spare) begin
+      same_conn <= (spare_conn == fold_conn);
+    end else if (head_from_new) begin
+      same_conn <= preload | pack_is_fold;
+    end else if (load_now) begin
+      same_conn <= 1'b1;
+    end else begin
+      same_conn <= (op_conn == fold_conn);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -519,7 +590,7 @@ module mrx_ghash #(
 
   always_ff @(posedge clk) begin
     if (load_wait) begin
-      hash <= op_continue ? ghash_rdata : 128'h0;
+      hash <= fetch_partial ? ghash_rdata : 128'h0;
     end else if (multiply_done && !fetched) begin
       hash <= product;
     end
@@ -570,6 +641,7 @@ module mrx_ghash #(
                     | ((pack_started | pack_loading) & (pack_conn == query_conn))
                     | (stage_pending & (stage_write_conn == query_conn))
                     | (op_valid & (op_conn == query_conn))
+                    | (spare_valid & (spare_conn == query_conn))
                     | (load_wait & (fold_conn == query_conn))
                     | ((multiply_busy | fold_write) & (fold_write_conn == query_conn));
 
