@@ -36,7 +36,7 @@ include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
 include tools/views.mk
 include tools/eco.mk
-include scripts/handoff.mk
+include scripts/handoff.mk scripts/rate.mk
 
 .PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
 
@@ -128,7 +128,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # that placement and the four-state run.
 test: ci
 
-ci: ci-function ci-flow ci-early xprop
+ci: ci-function record-rate ci-flow ci-early xprop
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function

@@ -1097,7 +1097,7 @@ def small(directory):
     scenario.op(OP_MEASURE_START, 2)
     alternate(scenario, senders)
     scenario.wait_sent()
-    scenario.op(OP_MEASURE_END, 2, 0)
+    scenario.op(OP_MEASURE_END, 2, 5000)
     scenario.drain()
     return scenario
 
