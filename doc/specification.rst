@@ -844,6 +844,15 @@ busy``. Each enable is a superset of the register enables behind it, and
 no port sees a change. Its synthesis gives 66,625 cells and leaves 531
 registers on the free clock, against 852 before.
 
+A second change followed, with its reason from a failing figure: records
+with 7 to 40 bytes of content ran at up to 6.12 cycles per 16 bytes against
+the limit of 5.0. Commit 3b78e4c changes only the GHASH unit (section 4.3).
+The header block takes one fold, the stage read of a new segment goes ahead
+of the previous segment's write-back, H and Y are read early and a spare
+operation register stands between the packer and the folder. No output
+changes in value, only in timing. Its synthesis gives 68,045 cells, 2.1%
+more, in the same outline.
+
 11.2 Macro row
 --------------
 
