@@ -41,6 +41,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
                                  *_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every stage reads the layer file in place of the platform's, which it
+# sources first. The final report's extraction is repeated with OpenRCX,
+# which sign-off uses, and each corner reads its result.
+export LAYER_PARASITICS_FILE = $(FLOW_SOURCE)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SOURCE)/final_rc.tcl
+export EXTRACT_EXE           = openroad
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -93,7 +104,6 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/layer_rc.tcl
 
 # Cells with setup slack to spare go to RVT once the routes are final. The
 # cell list keeps RVT barred, so the script swaps them itself. The swaps
@@ -113,8 +123,10 @@ export RECOVER_GUARD         = 10
 # them list them as inputs and are redone when one changes. A change here
 # redoes the whole layout.
 STAGE_DIR := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(STAGE_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG) $(LAYER_PARASITICS_FILE)
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SOURCE)/clock_trunk.tcl $(CLOCK_TRUNK_ROUTING_HOOK) \
                            $(FLOW_SOURCE)/scan_restitch.tcl
 $(STAGE_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(POST_FINAL_REPORT_TCL) \
+                                                                          $(FLOW_SOURCE)/open_extract.tcl

@@ -37,7 +37,7 @@ foreach corner $::env(CORNERS) {
 
 read_db $source_dir/6_1_fill.odb
 read_sdc $source_dir/6_1_fill.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -48,10 +48,16 @@ set block [ord::get_db_block]
 
 # One extraction serves every corner, but each corner reads it on its own,
 # because a single read_spef left fast-corner hold 6 ps off sign-off.
+# The router's own extractor reads about 10% more capacitance than
+# sign-off's from the same rules (run 018), so the DEF is extracted by
+# OpenRCX in a session of its own, as the final report does.
 proc extract_for_corners {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::reports_dir/$name.spef
+  write_def $::reports_dir/$name.def
+  set ::env(EXTRACT_DEF)  $::reports_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::reports_dir/$name.spef
+  exec $::env(EXTRACT_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(MULLAN_ROOT)/flow/open_extract.tcl >& $::reports_dir/$name.extract.log
+  unset ::env(EXTRACT_DEF) ::env(EXTRACT_SPEF)
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::reports_dir/$name.spef
   }

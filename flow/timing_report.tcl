@@ -8,7 +8,7 @@ foreach lib $::env(MULLAN_LIBS) {
 }
 read_db $::env(MULLAN_ODB)
 read_sdc $::env(MULLAN_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 set out $::env(MULLAN_REPORTS)
 

@@ -35,12 +35,12 @@ read_sdc $::env(MULLAN_SDC)
 # Extraction and netlist
 # ----------------------------------------------------------------------------
 
-# Only the first session extracts. The rules hold one model, so the
-# parasitics are the same at every corner and the others read its SPEF.
+# Only the first session writes the SPEF. The rules hold one model, so
+# the parasitics are the same at every corner and the others read it. It
+# is the flow's final SPEF, which OpenRCX extracts as sign-off does,
+# because the router's own extractor reads about 10% more capacitance.
 if {$::env(MULLAN_EXTRACT)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(MULLAN_RCX_RULES)
-  write_spef $spef
+  file copy -force $::env(MULLAN_FINAL_SPEF) $spef
 
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/mullan_rxe.v
 }

@@ -13,7 +13,7 @@ FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 OPENROAD      ?= openroad
 PYTHON        ?= python3
 
-.PHONY: checks clock-tree clock-trunk slvt-share power-ratio
+.PHONY: checks clock-tree clock-trunk slvt-share power-ratio rc-compare
 
 checks: clock-tree clock-trunk slvt-share power-ratio
 
@@ -111,3 +111,31 @@ power-ratio: power-activity
 	@( $(call power_run,idle) ) & ( $(call power_run,quarter) ) & ( $(call power_run,workload) ) & wait
 	$(PYTHON) scripts/power_ratio.py --idle $(POWER_DIR)/idle.power --quarter $(POWER_DIR)/quarter.power \
 	  --full $(POWER_DIR)/workload.power
+
+# ----------------------------------------------------------------------------
+# Extraction against sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's SPEF against sign-off's of the same layout, net by net and on
+# the 200 worst setup ends at SS and hold ends at FF. Sign-off extracts
+# one set of parasitics for every corner.
+RC_DIR       ?= $(CHECKS_DIR)/rc
+SIGNOFF_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+
+# rc_session CORNER,SIDE,SPEF: slack of every end in one openroad session
+rc_session = $(PYTHON) scripts/rc_compare.py time --spef $(3) --routes $(FINAL_DEF) \
+	--sdc constraints/mullan_rxe_func.sdc --libs $(call corner_libs,$(1)) --lefs $(CHECK_LEFS) \
+	--openroad $(OPENROAD) --table $(RC_DIR)/$(1)_$(2).tsv
+
+rc-compare:
+	@mkdir -p $(RC_DIR)
+	@status=0; \
+	$(PYTHON) scripts/rc_compare.py nets --flow $(FINAL_SPEF) --signoff $(SIGNOFF_SPEF) --routes $(FINAL_DEF) \
+	  || status=1; \
+	$(call rc_session,SS,flow,$(FINAL_SPEF)) & $(call rc_session,SS,signoff,$(SIGNOFF_SPEF)) & \
+	$(call rc_session,FF,flow,$(FINAL_SPEF)) & $(call rc_session,FF,signoff,$(SIGNOFF_SPEF)) & wait; \
+	$(PYTHON) scripts/rc_compare.py paths --side max --flow $(RC_DIR)/SS_flow.tsv --signoff $(RC_DIR)/SS_signoff.tsv \
+	  || status=1; \
+	$(PYTHON) scripts/rc_compare.py paths --side min --flow $(RC_DIR)/FF_flow.tsv --signoff $(RC_DIR)/FF_signoff.tsv \
+	  || status=1; \
+	exit $$status

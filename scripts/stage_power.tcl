@@ -11,7 +11,7 @@
 #
 # Settings (environment): MULLAN_LIBS, MULLAN_ODB, MULLAN_SDC, MULLAN_NAMES
 # (old and plain names, as power_files.py writes them), MULLAN_SAIF,
-# MULLAN_SCOPE, MULLAN_REPORT, MULLAN_RC (the kit's wire values).
+# MULLAN_SCOPE, MULLAN_REPORT, MULLAN_RC (the layer file).
 
 proc stop {message} {
   puts "FAIL  $message"
