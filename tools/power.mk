@@ -86,7 +86,7 @@ stage-power:
 	@test -s $(POWER_DIR)/$(RUN).saif || { echo "FAIL  no $(POWER_DIR)/$(RUN).saif (run power-activity first)"; exit 1; }
 	MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_ODB=$(STAGE_ODB) MULLAN_SDC=constraints/mullan_rxe_func.sdc \
 	  MULLAN_NAMES=$(POWER_DIR)/names.txt MULLAN_SAIF=$(POWER_DIR)/$(RUN).saif MULLAN_SCOPE=mullan_rxe_tb/dut \
-	  MULLAN_REPORT=$(STAGE_REPORT) MULLAN_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  MULLAN_REPORT=$(STAGE_REPORT) MULLAN_RC=$(MULLAN_ROOT)/flow/layer_rc.tcl \
 	  $(LAYPNR) -no_splash -exit -threads 2 scripts/stage_power.tcl > $(STAGE_REPORT).log 2>&1 \
 	  || { tail -n 5 $(STAGE_REPORT).log; exit 1; }
 	@grep -E '^(Clock|Sequential|Combinational|Total|==)' $(STAGE_REPORT)

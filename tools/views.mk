@@ -17,7 +17,6 @@ VIEWS_DIR      ?= build/views/$(VIEWS_VARIANT)
 VIEWS_THREADS  ?= 4
 VIEWS_RUN      := $(VIEWS_DIR)/run
 VIEWS_HALF     := $(shell echo $$(( ($(VIEWS_THREADS) + 1) / 2 )))
-VIEWS_RCX      := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS  := SS TT FF
 VIEWS_FILES    := mullan_rxe.gds mullan_rxe.lef mullan_rxe.v mullan_rxe_func.sdc mullan_rxe_shift.sdc \
                   $(foreach corner,$(VIEWS_CORNERS),mullan_rxe_$(corner).lib mullan_rxe_$(corner).spef mullan_rxe_$(corner)_clocks.tcl)
@@ -35,7 +34,7 @@ VIEWS_OUTLINE  := --width 237.168 --height 167.400 --halo 0.025
 views_session = MULLAN_CORNER=$(1) MULLAN_EXTRACT=$(2) MULLAN_VIEWS=$(abspath $(VIEWS_DIR)) \
 	MULLAN_LIBS='$(call corner_libs,$(1))' MULLAN_LEFS='$(CHECK_LEFS)' \
 	MULLAN_LAYOUT=$(abspath $(VIEWS_LAYOUT)) MULLAN_SDC=$(abspath $(VIEWS_RUN))/mullan_rxe_model.sdc \
-	MULLAN_RCX_RULES=$(VIEWS_RCX) \
+	MULLAN_FINAL_SPEF=$(abspath $(VIEWS_RESULTS))/6_final.spef \
 	$(LAYPNR) -exit -no_splash -threads $(3) flow/views.tcl > $(VIEWS_RUN)/views_$(1).log 2>&1 \
 	|| { tail -n 20 $(VIEWS_RUN)/views_$(1).log; echo "FAIL  views at $(1) (see $(VIEWS_RUN)/views_$(1).log)"; exit 1; }
 
@@ -65,7 +64,7 @@ views_budget = MULLAN_CORNER=$(1) MULLAN_LEFS='$(VIEWS_TOP_LEFS)' MULLAN_BLOCK_L
 # shift SDC then run side by side. The extraction rules hold one model,
 # so the SPEF of every corner is a copy of the same extraction.
 views:
-	@for file in $(VIEWS_LAYOUT) $(VIEWS_RESULTS)/6_final.gds $(VIEWS_SDC) $(VIEWS_RCX); do \
+	@for file in $(VIEWS_LAYOUT) $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.spef $(VIEWS_SDC); do \
 	  test -s $$file || { echo "FAIL  $$file not found"; exit 1; }; \
 	done
 	@test -n "$(corner_libs)" || { echo "FAIL  corner_libs is not defined (run from the Makefile)"; exit 1; }
