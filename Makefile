@@ -147,9 +147,13 @@ gds: flow-inputs
 # SIGNOFF_FLAGS="--record --release" makes the release run.
 SIGNOFF_FLAGS ?= --record
 
+# Each step prints the time at which it ended, for the run's record.
 signoff: gds
+	@date -u +'step  layout to GDS ended %H:%M:%S'
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(TOP) || status=1; \
+	date -u +'step  sign-off ended %H:%M:%S'; \
 	$(MAKE) --no-print-directory -k checks scan-flush xprop || status=1; \
+	date -u +'step  project checks ended %H:%M:%S'; \
 	exit $$status
