@@ -229,25 +229,39 @@ is the total less the macros'.
 
 ``make views`` builds the views below from the routed database of the
 block into ``build/views/VARIANT``, one corner's Liberty in each session of
-the layout tool.
+the layout tool, and then reads every view back with the tool that
+consumes it. It fails on a view that cannot be read or on a broken port
+budget.
 
 .. table:: Hand-off views
 
-   ========== ======================================================================
-   view       content
-   ========== ======================================================================
-   GDS        layout merged with the kit's standard cells, macros as abstracts
-   LEF        abstract with the pins of section 2.2 and 6.1, obstructions over
-              the block
-   Liberty    timing model of the ports, per corner (SS, TT, FF) in mode func
-   netlist    Verilog of the routed block, scan chains and clock tree included
-   SPEF       parasitics of the routed block, from the platform's extraction rules
-   SDC        constraints of the block by mode (func, shift)
-   ========== ======================================================================
+   ============================== ================================================================
+   file                           content
+   ============================== ================================================================
+   ``mullan_rxe.gds``             layout merged with the kit's standard cells, macros as abstracts
+   ``mullan_rxe.lef``             abstract: signal pins of section 2.2, the M8 and M9 straps as
+                                  supply pins, M1 to M7 blocked over the outline, M8 and M9
+                                  blocked between the straps
+   ``mullan_rxe_SS.lib``, TT, FF  timing model of the ports in mode func, one corner a session
+   ``mullan_rxe_SS_clocks.tcl``   mean clock arrival at the registers per corner, from which the
+                                  port budgets count
+   ``mullan_rxe.v``               Verilog of the routed block, scan chains and clock tree included
+   ``mullan_rxe_SS.spef``, TT, FF parasitics of the routed block by OpenRCX, as sign-off extracts
+                                  them. The rules hold one model, so the three files are the same
+   ``mullan_rxe_func.sdc``,       constraints of the block by mode, the shift one with its port
+   ``mullan_rxe_shift.sdc``       delays at this layout's mean clock arrival
+   ============================== ================================================================
 
-The supply pins of the abstract are those of the table in section 6.1. The
-positions of the M9 straps are those of the bump columns, and the DEF of the
-routed block holds them as special wiring.
+The read-back reads the GDS with KLayout and checks its top cell and
+outline, links the netlist with its SPEF and SDC, places the abstract in a
+test top with ``place_macro`` and routes a net to every pin, and times the
+test top against the port budgets of section 2.1 at each corner, one
+corner a session, with the port driver and loads of that section and a
+propagated clock. The GDS reaches 25 nm past the north and south edges of
+the outline (the edge rows' rails and the pin wires), so the chip keeps at
+least that much clear of it. The block must be placed with ``place_macro``
+on the chip's tracks, because at an arbitrary offset its M4 pins leave the
+tracks and lose their access points.
 
 9 Firmware sequences
 ====================

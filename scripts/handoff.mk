@@ -10,6 +10,7 @@ HANDOFF_DEF     ?= build/flow/results/asap7/mullan_rxe/$(HANDOFF_VARIANT)/6_fina
 HANDOFF_SIGNOFF ?= build/signoff/mullan_rxe
 HANDOFF_CHECKS  ?= build/checks
 HANDOFF_TABLES  ?= doc/integration_tables.rst
+HANDOFF_ABSTRACT ?= build/views/$(HANDOFF_VARIANT)/mullan_rxe.lef
 HANDOFF_DIR     := build/handoff
 
 .PHONY: integration-tables
@@ -21,7 +22,7 @@ integration-tables:
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/integration_tables.py --run $(HANDOFF_RUN) --def $(HANDOFF_DEF) \
 	  --signoff $(HANDOFF_SIGNOFF) --clock-tree $(HANDOFF_CHECKS)/clock_tree --power $(HANDOFF_CHECKS)/power \
-	  --out $(HANDOFF_DIR)/$(notdir $(HANDOFF_TABLES)) > $(HANDOFF_DIR)/integration_tables.log 2>&1; \
+	  --abstract $(HANDOFF_ABSTRACT) --out $(HANDOFF_DIR)/$(notdir $(HANDOFF_TABLES)) > $(HANDOFF_DIR)/integration_tables.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_DIR)/integration_tables.log; test $$status -eq 0
 	cp $(HANDOFF_DIR)/$(notdir $(HANDOFF_TABLES)) $(HANDOFF_TABLES)
 

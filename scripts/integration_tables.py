@@ -308,23 +308,32 @@ def bump_grid(layout, config_path, pdn_path):
     return grid
 
 
-def supply_pins(layout):
-    unit = layout["unit"]
+def abstract_supply_pins(path, width, height):
+    """Supply pin shapes of the hand-off abstract, by rail and layer."""
+    need_file(path)
+    text = path.read_text()
     found = {}
     for rail in ("VDD", "VSS"):
-        pin = layout["pins"].get(rail)
-        if pin is None:
-            fail(f"the DEF has no supply pin {rail}")
-        for shape in pin["shapes"]:
-            layer = shape[0]
-            side = side_of(shape, layout)
-            entry = found.setdefault((rail, layer), {"count": 0, "sides": set(), "centres": set()})
-            entry["count"] += 1
-            entry["sides"].add(side or "inside")
-            if side in ("west", "east"):
-                entry["centres"].add(round((shape[2] + shape[4]) / 2 / unit, 3))
-            else:
-                entry["centres"].add(round((shape[1] + shape[3]) / 2 / unit, 3))
+        match = re.search(rf"^\s*PIN {rail}\s*$(.*?)^\s*END {rail}\s*$", text, re.M | re.S)
+        if match is None:
+            fail(f"{path} has no supply pin {rail}")
+        layer = None
+        for line in match.group(1).splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None:
+                    fail(f"{path}: a RECT of pin {rail} has no LAYER")
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                entry = found.setdefault((rail, layer), {"count": 0, "sides": set(), "centres": set()})
+                entry["count"] += 1
+                across = x2 - x1 >= y2 - y1
+                entry["sides"].add(f"{'east-west' if across else 'north-south'}, "
+                                   f"{(x2 - x1 if across else y2 - y1):.1f} um")
+                entry["centres"].add(round((y1 + y2) / 2 if across else (x1 + x2) / 2, 3))
+        if not any(key[0] == rail for key in found):
+            fail(f"{path}: pin {rail} has no shape")
     return found
 
 
@@ -514,6 +523,7 @@ def main():
     parser.add_argument("--pdn", type=Path, default=Path("flow/pdn.tcl"))
     parser.add_argument("--lef-dir", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef")
+    parser.add_argument("--abstract", required=True, type=Path, help="hand-off LEF of the run (make views)")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
     run = args.run
@@ -528,11 +538,12 @@ def main():
         power_runs[name]["window"] = power_window(args.power / f"{name}.window")
     rails = {rail: ir_rail(args.signoff / "ir" / f"{rail}.log") for rail in ("VDD", "VSS")}
     slack = macro_slack(args.signoff)
-    need_file(args.pending)
+    if not args.pending.is_file():
+        fail(f"{args.pending} not found")
     layout = read_def(args.def_path)
     pins = pin_map(layout)
     grid = bump_grid(layout, args.config, args.pdn)
-    supplies = supply_pins(layout)
+    supplies = abstract_supply_pins(args.abstract, layout["width"], layout["height"])
     nearest, power_edges = edge_distances(layout, args.lef_dir)
 
     width, height = layout["width"], layout["height"]
@@ -548,7 +559,8 @@ def main():
     out.append(".. " + "=" * 76 + "\n")
     out.append("..\n")
     out.append(f"   Layout run {run}. Inputs:\n")
-    for label, path in (("DEF", args.def_path), ("sign-off", args.signoff), ("clock tree", args.clock_tree),
+    for label, path in (("DEF", args.def_path), ("abstract", args.abstract), ("sign-off", args.signoff),
+                        ("clock tree", args.clock_tree),
                         ("power runs", args.power), ("configuration", args.config), ("pending", args.pending)):
         out.append(f"   {label:14s} {display(path)}\n")
     out.append("\n")
@@ -659,23 +671,21 @@ def main():
     text += (f"\nThe copies keep the pattern when their origins lie a multiple of {pitch:.0f} um apart. With the "
              f"outline of {um(width)} x {um(height)} um the closest steps are {step_x:.0f} um in x "
              f"({um(step_x - width)} um between copies) and {step_y:.0f} um in y ({um(step_y - height)} um).\n\n")
-    text += f"The supply pins of run {run} on M8 and M9 are listed below, from the DEF.\n\n"
+    text += (f"The supply pins of the abstract of run {run} (``make views``) are listed below. Each is "
+             "a strap across the block, and the centres are y for M8 and x for M9.\n\n")
     rows = []
     for rail in ("VDD", "VSS"):
         for layer in ("M8", "M9"):
             entry = supplies.get((rail, layer))
             if entry is None:
-                rows.append((rail, layer, 0, "none", "none"))
-                continue
+                fail(f"the abstract has no {rail} pin on {layer}")
             rows.append((rail, layer, entry["count"], ", ".join(sorted(entry["sides"])),
                          ", ".join(um(value, 1) for value in sorted(entry["centres"]))))
-    text += table(["rail", "layer", "shapes", "sides", "centres (um)"], rows, f"Supply pins on M8 and M9, run {run}")
+    text += table(["rail", "layer", "straps", "run, length", "centres (um)"], rows,
+                  f"Supply pins of the abstract, run {run}")
     others = sorted({layer for rail, layer in supplies if layer not in ("M8", "M9")}, key=layer_order)
-    text += (f"\nThe supply pins also have shapes on {', '.join(others)} at the edges. "
-             if others else "\n")
-    if ("VDD", "M9") not in supplies or ("VSS", "M9") not in supplies:
-        text += ("No supply pin lies on M9, so the M9 straps under the bumps are found in the special wiring "
-                 "of the DEF and not as pins of the abstract.")
+    if others:
+        text += f"\nThe abstract also has supply shapes on {', '.join(others)}.\n"
     out.append(block("bumps", text.rstrip() + "\n"))
 
     # edges
