@@ -38,7 +38,7 @@ include tools/views.mk
 include tools/eco.mk
 include scripts/handoff.mk scripts/rate.mk
 
-.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff flow-inputs
+.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff release flow-inputs
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -144,7 +144,6 @@ gds: flow-inputs
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The run's figures go to runs/signoff.csv.
-# SIGNOFF_FLAGS="--record --release" makes the release run.
 SIGNOFF_FLAGS ?= --record
 
 # Each step prints the time at which it ended, for the run's record.
@@ -157,3 +156,10 @@ signoff: gds
 	$(MAKE) --no-print-directory -k checks scan-flush xprop || status=1; \
 	date -u +'step  project checks ended %H:%M:%S'; \
 	exit $$status
+
+# The release bars on the layout that make signoff built. Sign-off compares
+# the figures with the committed record of that run, so the record must be
+# committed first.
+release:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --release \
+	  --out build/signoff/$(TOP)_release
