@@ -1,23 +1,23 @@
 name,figure,value
-mullan_rxe,bench_cycles,16308
-mullan_rxe,bench_cycles_per_block,4.176
+mullan_rxe,bench_cycles,16254
+mullan_rxe,bench_cycles_per_block,4.16
 mullan_rxe,bench_idle_end_ns,4814.6
 mullan_rxe,bench_idle_start_ns,934.595
 mullan_rxe,bench_quarter_end_ns,6285.11
 mullan_rxe,bench_quarter_start_ns,460.75
-mullan_rxe,bench_small_cycles_per_block,5.275
-mullan_rxe,bench_workload_end_ns,15690.7
+mullan_rxe,bench_small_cycles_per_block,4.211
+mullan_rxe,bench_workload_end_ns,15632.5
 mullan_rxe,bench_workload_start_ns,601.4
-mullan_rxe,cell_area_um2,11954.3
+mullan_rxe,cell_area_um2,12044.5
 mullan_rxe,core_area_um2,39701.9
 mullan_rxe,die_area_um2,39701.9
 mullan_rxe,excepted_endpoints,8
 mullan_rxe,exceptions,6
-mullan_rxe,hold_slack_ns,0.009367
+mullan_rxe,hold_slack_ns,0.010551
 mullan_rxe,max_delays_ns,0.3
 mullan_rxe,period_ns,0.969697
-mullan_rxe,power_mw,46.5046
-mullan_rxe,setup_slack_ns,0.015414
-mullan_rxe,synth_cells,66615
-mullan_rxe,timed_endpoints,74615
-mullan_rxe,wire_length_um,678449
+mullan_rxe,power_mw,47.23
+mullan_rxe,setup_slack_ns,0.00326
+mullan_rxe,synth_cells,68035
+mullan_rxe,timed_endpoints,75350
+mullan_rxe,wire_length_um,681115
