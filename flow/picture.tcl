@@ -13,5 +13,10 @@ read_lef $kit/lef/fakeram_256x64.lef
 read_def $::env(MULLAN_DEF)
 
 # The supply mesh would cover the cells, so it is left out of the picture.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# um per pixel; 0.2372 gives the 1000-pixel picture of the README
+set resolution 0.1
+if {[info exists ::env(MULLAN_RESOLUTION)]} {
+  set resolution $::env(MULLAN_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(MULLAN_PNG)
