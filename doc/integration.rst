@@ -22,7 +22,8 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-The figures come from layout run 016.
+These notes are for release 1.0 of the block. The figures come from layout
+run 019, which passed the whole sign-off run.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -343,6 +344,22 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 
 10.2 Known limits
 -----------------
+
+The limits below were found by the runs of release 1.0 and are not in the
+generated table, which lists only sign-off's items.
+
+- The setup slack inside the block is 3.3 ps at SS, on the path from the
+  ingress hash queue's read pointer into the GHASH operation register. Hold
+  inside the block is 10.6 ps at FF. Timing the block flat inside the chip
+  can read hold a few picoseconds worse than the block alone.
+- The input hold figures of the Liberty views assume the port driver of
+  section 2.1. Without a driver, the SS model session reads -1.7 ps of
+  hold at ``u_ingress/input_user[7]``, and with ``BUFx2_ASAP7_75t_L`` the
+  top-level check passes with 31.4 ps at SS and 13.0 ps at FF. An input
+  driven by a faster cell must be checked at the top.
+- The layout reaches 23 nm past the north and south edges of the outline
+  (edge rails and pin wires), inside the halo of section 5.2.
+- Every figure on the SRAM macros is an estimate (section 10.1).
 
 .. include:: integration_tables.rst
    :start-after: .. begin limits

@@ -919,9 +919,11 @@ centre of the band (118.6, 41.7 um). Every sink hangs below the second
 buffer, the SRAM clock pins through their wrapper gates like the gated
 registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
 leaves aimed at a slew of 60 ps at SS, since sign-off allows 60 ps at TT,
-where the same tree is faster. On layout run 016 the insertion delay of
-``clk`` is 330.5 ps at SS with 53.5 ps of skew, and that of ``ctl_clk``
-332.6 ps with 31.1 ps.
+where the same tree is faster. On layout run 019 the insertion delay of
+``clk`` is 336.7 ps at SS with 39.4 ps of skew, and that of ``ctl_clk``
+339.3 ps with 34.1 ps. Since run 019 the flow prices unrouted clock
+wires at M5's resistance, which let the tree use 718 buffers where run
+016 used 991.
 
 Gating uses one level of ICGs near their registers and macros, with an enable
 per register bank or per macro and ``test_mode`` on the ICG's test enable.
@@ -1006,17 +1008,17 @@ buffers that reach free registers and gates took about 2.1 mW of its
 was then sized by load, the egress output registers got gates, the RTL
 change of section 11.1 gated the tracker and the read path, and cells with
 50 ps of slack were recovered to RVT. The table gives the power runs of
-layout run 016 at SS.
+layout run 019, the layout of release 1.0, at SS.
 
-.. table:: Power of layout run 016
+.. table:: Power of layout run 019
 
    ============== ================= ================
    run            standard cells    share of full
    ============== ================= ================
-   full load      23.25 mW
-   idle           3.07 mW           13.2%
-   quarter load   6.98 mW           30.0%
+   full load      22.99 mW
+   idle           3.00 mW           13.1%
+   quarter load   6.86 mW           29.8%
    ============== ================= ================
 
-The ten macros add 4.06 mW at full load. SLVT cells are 0.8% of the
-instances.
+The ten macros add 4.07 mW at full load by their Liberty. SLVT cells are
+1.2% of the instances.
