@@ -68,7 +68,7 @@ records in ``runs/``.
      - minor
      - Header block first, lengths block last. F stays 3, because such short
        records are alerts and key updates, which leave the fast path.
-     - ``+test=small``
+     - ``+test=small``, ``make record-rate``
    * - 6
      - A core reset with ``s_axil_rvalid`` high froze the slave while the
        master kept clocking, and the reset-set divider phase left about 70 ps
