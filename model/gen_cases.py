@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import engine
 from engine import ADDRESS as A
 from scenario import (AT_ADDRESS, AT_RESPONSE, AT_WRITE_ACCEPTED, AT_WRITE_DATA,
-                      OP_MEASURE_END, OP_MEASURE_START, OP_RESET, RESET_BOTH, RESET_CONTROL,
-                      RESET_CORE, Scenario, Sender, TREADY_HIGH, TREADY_LOW, TREADY_RANDOM,
-                      random_bytes, random_pdu)
+                      OP_MEASURE_END, OP_MEASURE_START, OP_RESET, OP_WAIT_BEAT, RESET_BOTH,
+                      RESET_CONTROL, RESET_CORE, Scenario, Sender, TREADY_HIGH, TREADY_LOW,
+                      TREADY_RANDOM, random_bytes, random_pdu)
 import traffic
 
 MASK32 = 0xFFFFFFFF
@@ -71,6 +71,13 @@ def random_sizes(rng, total, low, high):
         sizes.append(size)
         total -= size
     return sizes
+
+
+def send_until(scenario, sender, stop, size=64):
+    """Back-to-back segments up to the byte before stop."""
+    while ((stop - sender.stream_seq) & MASK32) > 0:
+        seq, data = sender.take(min(size, (stop - sender.stream_seq) & MASK32))
+        scenario.send(sender.conn, seq, data)
 
 
 def resume_pdu(sender, header_seq):
@@ -895,12 +902,42 @@ def types(directory):
     scenario.drain()
     assert scenario.model.connections[v.conn].state == engine.DECRYPT
     scenario.read_state(v.conn)
+
+    # Records that are not application data, each followed by an implausible
+    # header, in six placements (section 3.1 of the testbench notes)
+    conn = 60
+    for kind in (21, 22, "padded"):
+        for placement in ("same", "next", "flight", "lost", "confirm_gap", "confirm_early"):
+            nontype_case(scenario, conn, kind, placement)
+            conn += 1
+    scenario.irq()
     return scenario
 
 
 # ----------------------------------------------------------------------------
 # 9 Commands
 # ----------------------------------------------------------------------------
+
+def stalled_segment(scenario, sender, length=16384, pause_at=1000, pause=2000):
+    """Sends a segment whose source pauses before beat pause_at, and waits
+    until the pause has begun."""
+    seq, data = sender.take(length)
+    first = len(scenario.beat_words)
+    gaps = [0] * ((len(data) + 7) // 8)
+    gaps[pause_at] = pause
+    scenario.send(sender.conn, seq, data, gaps=gaps)
+    scenario.op(OP_WAIT_BEAT, first + pause_at - 1)
+    scenario.wait(40)
+
+
+def command_in_pause(scenario, opcode, conn):
+    """CMD written without waiting for the beats already sent."""
+    scenario.write(A["CMD"], opcode | (conn << 8), model=False)
+    scenario.model.command(opcode, conn)
+    gate = scenario.hold(conn)
+    scenario.poll()
+    scenario.release(gate)
+
 
 def commands(directory):
     scenario = Scenario("commands", 109)
@@ -1075,6 +1112,53 @@ def commands(directory):
     scenario.drain()
     scenario.read_state(p.conn)
     scenario.read_state(q.conn)
+
+    # held commands written while a 16384-byte segment of their connection
+    # waits 2000 cycles for its source in the middle, and one on another
+    # connection in the same pause
+    e = Sender(8, rng)
+    e.add_records([content_for(size) for size in (8000, 8384, 300, 16384, 200, 400)])
+    f = Sender(10, rng)
+    f.add_records([300, 200])
+    scenario.setup(e)
+
+    stalled_segment(scenario, e)
+    scenario.load_keys(f.key, f.subkey, f.iv)
+    scenario.load_sequences(f.records.rseq, f.stream_seq, (f.stream_seq + 5) & MASK32)
+    command_in_pause(scenario, engine.SETUP, f.conn)
+    resume = e.stream_seq
+    scenario.load_keys(e.key, e.subkey, e.iv)
+    scenario.load_sequences(e.header_seqs[resume], resume, resume_pdu(e, resume))
+    command_in_pause(scenario, engine.SETUP, e.conn)
+    alternate(scenario, [e, f], limit=6)
+    scenario.drain()
+    assert scenario.model.connections[e.conn].state == engine.DECRYPT
+    scenario.read_state(e.conn)
+
+    # CONFIRM in TRACK, then TEARDOWN in DECRYPT
+    e.skip(100)
+    for _ in range(4):
+        seq, data = e.take(64)
+        scenario.send(e.conn, seq, data)
+    scenario.drain()
+    context = scenario.model.connections[e.conn]
+    assert context.state == engine.TRACK
+    scenario.check_candidates()
+    candidate = context.candidate_seq
+    stalled_segment(scenario, e)
+    e.add_records([content_for(16384), 300, 300])
+    resume = e.next_header()
+    scenario.load_sequences(e.header_seqs[candidate], candidate, resume_pdu(e, resume))
+    command_in_pause(scenario, engine.CONFIRM, e.conn)
+    send_until(scenario, e, (resume + 100) & MASK32)
+    scenario.drain()
+    assert context.state == engine.DECRYPT
+    scenario.read_state(e.conn)
+    stalled_segment(scenario, e)
+    command_in_pause(scenario, engine.TEARDOWN, e.conn)
+    scenario.send_stream(e, [64] * 4)
+    scenario.drain()
+    scenario.read_state(e.conn)
     return scenario
 
 
@@ -1211,6 +1295,155 @@ def random_mix(directory):
     scenario.check_candidates()
     scenario.events = events
     return scenario
+
+
+# ----------------------------------------------------------------------------
+# 13 Records that are not application data, then an implausible header
+# ----------------------------------------------------------------------------
+
+# 00 17 03 03 00 40: implausible at its first byte, plausible from its second
+SHIFTED_HEADER = bytes([0x00, 0x17, 0x03, 0x03, 0x00, 0x40])
+
+
+def filler(rng, count):
+    """Raw bytes in which no record header can start."""
+    values = [value for value in range(256) if value != 0x17]
+    return bytes(rng.choice(values) for _ in range(count))
+
+
+def expect_state(scenario, conn, state, candidate=None, pending=False):
+    context = scenario.model.connections[conn]
+    assert context.state == state, (conn, context.state, state)
+    assert (context.confirm is not None) == pending
+    if candidate is not None:
+        assert context.candidate_seq == candidate & MASK32
+
+
+def expect_reports(scenario, reports):
+    entries = [(entry.reason, entry.seq) for entry in scenario.model.candidates.entries]
+    assert entries == [(reason, seq & MASK32) for reason, seq in reports], entries
+
+
+def rejected_confirm(scenario, sender, candidate):
+    scenario.confirm(sender, candidate, (candidate + 5) & MASK32, rseq=0)
+    assert scenario.model.registers.error
+    scenario.read_name("STATUS")
+
+
+def nontype_flagged(scenario, sender, kind):
+    """Adds the flagged record and returns the sequence number after it."""
+    rng = scenario.rng
+    if kind == "padded":
+        sender.add_pdus(1, sizes=(64,))
+        content = bytes(sender.content[sender.content_sent:])
+        sender._map_pdus(sender.content_sent, len(content), (sender.end_seq() + 5) & MASK32)
+        sender.content_sent = len(sender.content)
+        sender.add_record(content=content, inner_type=23, padding=9)
+    elif kind == 21:
+        sender.add_record(content=bytes([1, 0]), inner_type=21)
+    else:
+        sender.add_record(content=bytes([4, 0, 0, 12]) + random_bytes(rng, 12), inner_type=22)
+    return sender.end_seq()
+
+
+def nontype_case(scenario, conn, kind, placement):
+    rng = scenario.rng
+    s = Sender(conn, rng)
+    s.add_records([200, 150])
+    bad = nontype_flagged(scenario, s, kind)
+    s.stream += SHIFTED_HEADER + filler(rng, 64)
+    found = s.add_record(250)
+    s.add_records([300, 200])
+    scenario.setup(s)
+
+    if placement == "same":
+        # the flagged record's tag and the implausible header in one segment
+        send_until(scenario, s, (bad - 20) & MASK32)
+        seq, data = s.take(50)
+        scenario.send(s.conn, seq, data)
+        send_until(scenario, s, (found + 100) & MASK32)
+        scenario.drain()
+        expect_reports(scenario, [(2, bad), (1, found)])
+
+    elif placement == "next":
+        # the implausible header starts the next segment
+        send_until(scenario, s, bad)
+        scenario.drain()
+        expect_state(scenario, s.conn, engine.TRACK, bad)
+        expect_reports(scenario, [(2, bad)])
+        scenario.read_state(s.conn)
+        scenario.check_candidates()
+        seq, data = s.take(40)
+        scenario.send(s.conn, seq, data)
+        scenario.drain()
+        expect_state(scenario, s.conn, engine.SEARCH)
+        scenario.read_state(s.conn)
+        scenario.check_candidates()
+        rejected_confirm(scenario, s, bad)
+        send_until(scenario, s, (found + 100) & MASK32)
+        scenario.drain()
+        expect_reports(scenario, [(1, found)])
+
+    elif placement == "flight":
+        # 16-byte segments keep the header and a gap behind the flagged record
+        send_until(scenario, s, (bad - 60) & MASK32)
+        send_until(scenario, s, (bad + 30) & MASK32, size=16)
+        s.skip(10)
+        send_until(scenario, s, (found + 100) & MASK32, size=16)
+        scenario.drain()
+        expect_reports(scenario, [(2, bad), (1, found)])
+
+    elif placement == "lost":
+        # a gap of one byte at the candidate: the search finds the header one byte on
+        send_until(scenario, s, (bad - 60) & MASK32)
+        send_until(scenario, s, bad, size=16)
+        s.skip(1)
+        send_until(scenario, s, (bad + 41) & MASK32, size=16)
+        scenario.drain()
+        expect_reports(scenario, [(2, bad), (1, bad + 1)])
+        expect_state(scenario, s.conn, engine.TRACK, bad + 1)
+
+    else:
+        # CONFIRM of the reason-2 candidate before its header arrives
+        send_until(scenario, s, bad)
+        scenario.drain()
+        scenario.check_candidates()
+        scenario.confirm(s, bad, (found + 5) & MASK32, rseq=s.header_seqs[found])
+        assert not scenario.model.registers.error
+        expect_state(scenario, s.conn, engine.TRACK, bad, pending=True)
+        scenario.read_state(s.conn)
+        if placement == "confirm_gap":
+            # a gap before the header makes the confirm stale
+            s.skip(6)
+            send_until(scenario, s, (found + 100) & MASK32, size=48)
+            scenario.drain()
+            expect_reports(scenario, [(1, found)])
+        else:
+            # decryption starts at the header, which is implausible in DECRYPT
+            seq, data = s.take(40)
+            scenario.send(s.conn, seq, data)
+            scenario.drain()
+            expect_reports(scenario, [(1, bad + 1)])
+            expect_state(scenario, s.conn, engine.TRACK, bad + 1)
+
+    if placement in ("lost", "confirm_early"):
+        # the candidate one byte on is tracked over 64 bytes to the real header
+        scenario.read_state(s.conn)
+        scenario.check_candidates()
+        rejected_confirm(scenario, s, bad)
+        scenario.confirm(s, bad + 1, resume_pdu(s, found), rseq=s.header_seqs[found] - 1)
+        assert not scenario.model.registers.error
+    else:
+        expect_state(scenario, s.conn, engine.TRACK, found)
+        scenario.read_state(s.conn)
+        scenario.check_candidates()
+        rejected_confirm(scenario, s, bad)
+        confirm_candidate(scenario, s)
+    scenario.send_stream(s, random_sizes(rng, s.available(), 40, 80))
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.DECRYPT)
+    scenario.read_state(s.conn)
+    scenario.check_candidates()
 
 
 # ----------------------------------------------------------------------------

@@ -12,17 +12,18 @@ module mullan_rxe_tb;
   // Case files
   // ==========================================================================
 
-  localparam int DEPTH        = 65536;
-  localparam int WATCHDOG     = 600000;
-  localparam int MAX_ERRORS   = 8;
-  localparam int DRAIN_QUIET  = 200;
-  localparam int LATENCY      = 32;
+  localparam int DEPTH         = 65536;
+  localparam int WATCHDOG      = 600000;
+  localparam int MAX_ERRORS    = 8;
+  localparam int DRAIN_QUIET   = 200;
+  localparam int LATENCY       = 32;
+  localparam int COMMAND_BOUND = 200;
 
   // A reset clears its domain at this rising edge after the pin falls. What
   // is accepted up to it may be lost, and the readies are low at every later
   // edge. A level seen at a falling edge is the one that the next rising edge
   // samples, so the readies are judged from the falling edge after this one.
-  localparam int CLEAR_EDGE   = 3;
+  localparam int CLEAR_EDGE    = 3;
 
   localparam int OP_END           = 1;
   localparam int OP_WAIT          = 2;
@@ -48,6 +49,7 @@ module mullan_rxe_tb;
   localparam int AT_WRITE_ACCEPTED = 4;
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] CMD_ADDRESS    = 12'h00C;
 
   logic [191:0] ops      [DEPTH];
   logic [191:0] beats    [DEPTH];
@@ -590,6 +592,169 @@ module mullan_rxe_tb;
   end
 
   // ==========================================================================
+  // Command completion
+  // ==========================================================================
+
+  // Busy is seen only through STATUS reads. The last read that still shows it
+  // bounds the completion from below and is judged, and the first read
+  // without it bounds it from above and is only reported.
+
+  typedef struct {
+    bit valid;
+    int conn;
+    int written;
+    bit segment_open;
+    int segment_end;
+    bit spoiled;
+    int busy_seen;
+  } command_t;
+
+  command_t incoming;
+  command_t active;
+
+  int          command_bound;
+  int          ingress_open_conn;
+  bit          write_address_done;
+  bit          write_data_done;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  int          write_done_edge;
+  bit          status_read;
+  int          status_read_edge;
+
+  int          commands_judged;
+  int          commands_behind_segment;
+  int          direct_max;
+  int          direct_busy_max;
+  int          behind_max;
+  int          behind_busy_max;
+  int          behind_write_max;
+
+  function automatic int command_start(command_t command);
+    return command.segment_end > command.written ? command.segment_end : command.written;
+  endfunction
+
+  function automatic command_t judge_busy(command_t command);
+    int late;
+    string point;
+    if (command.spoiled || command.segment_open || command.busy_seen < 0) return command;
+    late = command.busy_seen - command_start(command);
+    point = command.segment_end > 0 ? "the last beat of its segment" : "its CMD write";
+    if (late > command_bound) begin
+      fail($sformatf("command on connection %0d still busy %0d cycles after %s, more than %0d",
+                     command.conn, late, point, command_bound));
+      command.spoiled = 1;
+    end
+    return command;
+  endfunction
+
+  function automatic command_t complete_command(command_t command, int edge_cycle);
+    int after_start;
+    int busy_after_start;
+    command = judge_busy(command);
+    if (!command.spoiled && !command.segment_open) begin
+      commands_judged++;
+      after_start = edge_cycle - command_start(command);
+      busy_after_start = command.busy_seen < 0 ? 0 : command.busy_seen - command_start(command);
+      if (command.segment_end > 0) begin
+        commands_behind_segment++;
+        if (after_start > behind_max) behind_max = after_start;
+        if (busy_after_start > behind_busy_max) behind_busy_max = busy_after_start;
+        if (edge_cycle - command.written > behind_write_max) behind_write_max = edge_cycle - command.written;
+      end else begin
+        if (after_start > direct_max) direct_max = after_start;
+        if (busy_after_start > direct_busy_max) direct_busy_max = busy_after_start;
+      end
+      if (debug) $display("DEBUG command on connection %0d busy at %0d, idle by %0d cycles after %0d (write at %0d)",
+                          command.conn, busy_after_start, after_start, command_start(command), command.written);
+    end
+    command.valid = 0;
+    return command;
+  endfunction
+
+  function automatic command_t watch_command(command_t command, bit segment_last, int edge_cycle);
+    if (!command.valid) return command;
+    if (!m_axis_tready || !rst_n || !ctl_rst_n || resets_active != 0) command.spoiled = 1;
+    if (command.segment_open && segment_last) begin
+      command.segment_open = 0;
+      command.segment_end = edge_cycle;
+    end
+    return command;
+  endfunction
+
+  // Sampled after the falling-edge updates of the bench, for the handshakes
+  // of the next rising edge.
+  always begin
+    bit ingress_transfer;
+    bit segment_last;
+    int next_edge;
+    @(negedge clk);
+    #(period_ns / 8.0);
+    next_edge = cycle + 1;
+    if (judging) begin
+      ingress_transfer = s_axis_tvalid && s_axis_tready;
+      segment_last = ingress_transfer && s_axis_tlast && int'(s_axis_tuser[7:0]) == ingress_open_conn;
+      incoming = watch_command(incoming, segment_last && int'(s_axis_tuser[7:0]) == incoming.conn, next_edge);
+      active = watch_command(active, segment_last && int'(s_axis_tuser[7:0]) == active.conn, next_edge);
+      if (ingress_transfer) ingress_open_conn = s_axis_tlast ? -1 : int'(s_axis_tuser[7:0]);
+
+      if (!ctl_rst_n) begin
+        write_address_done = 0;
+        write_data_done = 0;
+        status_read = 0;
+        incoming.valid = 0;
+      end else if (!master_clock) begin
+        if (s_axil_awvalid && s_axil_awready) begin
+          write_address_done = 1;
+          write_address = s_axil_awaddr;
+          write_done_edge = next_edge;
+        end
+        if (s_axil_wvalid && s_axil_wready) begin
+          write_data_done = 1;
+          write_data = s_axil_wdata;
+          write_done_edge = next_edge;
+        end
+        if (write_address_done && write_data_done) begin
+          if (write_address == CMD_ADDRESS && int'(write_data[3:0]) inside {[1:5]}) begin
+            incoming = '{valid: 1, conn: int'(write_data[15:8]), written: write_done_edge,
+                         segment_open: ingress_open_conn == int'(write_data[15:8]), segment_end: 0,
+                         spoiled: 0, busy_seen: -1};
+          end
+          write_address_done = 0;
+          write_data_done = 0;
+        end
+        if (s_axil_bvalid && s_axil_bready && incoming.valid) begin
+          if (s_axil_bresp == 2'b00) active = incoming;
+          incoming.valid = 0;
+        end
+        if (s_axil_arvalid && s_axil_arready) begin
+          status_read = s_axil_araddr == STATUS_ADDRESS;
+          status_read_edge = next_edge;
+        end
+        if (s_axil_rvalid && s_axil_rready && status_read && active.valid) begin
+          if (s_axil_rresp == 2'b00 && s_axil_rdata[0]) begin
+            active.busy_seen = status_read_edge;
+            active = judge_busy(active);
+          end else if (s_axil_rresp == 2'b00) begin
+            active = complete_command(active, next_edge);
+          end
+          status_read = 0;
+        end
+      end
+    end
+  end
+
+  function automatic void report_commands();
+    $display("INFO command completion: %0d judged against %0d cycles, %0d behind a partly accepted segment",
+             commands_judged, command_bound, commands_behind_segment);
+    $display("INFO   after the CMD write: busy last seen at %0d, idle seen by %0d cycles",
+             direct_busy_max, direct_max);
+    if (commands_behind_segment > 0)
+      $display("INFO   after the segment's last beat: busy last seen at %0d, idle seen by %0d cycles (%0d after the write)",
+               behind_busy_max, behind_max, behind_write_max);
+  endfunction
+
+  // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
 
@@ -1029,6 +1194,19 @@ module mullan_rxe_tb;
     write_waiting = 0;
     stall_edges = 0;
     foreach (accept_lossy[i]) accept_lossy[i] = 0;
+    incoming.valid = 0;
+    active.valid = 0;
+    ingress_open_conn = -1;
+    write_address_done = 0;
+    write_data_done = 0;
+    status_read = 0;
+    commands_judged = 0;
+    commands_behind_segment = 0;
+    direct_max = 0;
+    direct_busy_max = 0;
+    behind_max = 0;
+    behind_busy_max = 0;
+    behind_write_max = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test given");
@@ -1036,6 +1214,7 @@ module mullan_rxe_tb;
     end
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     debug = $test$plusargs("debug");
+    if (!$value$plusargs("command_bound=%d", command_bound)) command_bound = COMMAND_BOUND;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     foreach (ops[i]) ops[i] = '0;
     foreach (beats[i]) beats[i] = '0;
@@ -1083,6 +1262,7 @@ module mullan_rxe_tb;
     if (driver_index != beat_count)
       fail($sformatf("%0d of %0d ingress beats accepted", driver_index, beat_count));
     report_latency();
+    report_commands();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH %0d beats checked in %0d cycles, %0d commands", beats_checked, cycle, index);
