@@ -46,6 +46,11 @@ views_shift = MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_LAYOUT=$(abspath $(VIE
 	$(LAYPNR) -exit -no_splash -threads 1 flow/views_sdc.tcl > $(VIEWS_RUN)/views_shift.log 2>&1 \
 	|| { tail -n 20 $(VIEWS_RUN)/views_shift.log; echo "FAIL  shift SDC (see $(VIEWS_RUN)/views_shift.log)"; exit 1; }
 
+# views_unstamp FILES: the tool heads every file that it writes with its
+# version and the session's libraries. Both are dropped, so that a view
+# changes only with the layout and the committed views name no tool.
+views_unstamp = sed -i -e '1,2{/generated-by: laypnr /d; /^\# libraries: /d}' $(1)
+
 # views_budget CORNER: the test top timed against the port budgets with
 # the corner's model
 views_budget = MULLAN_CORNER=$(1) MULLAN_LEFS='$(VIEWS_TOP_LEFS)' MULLAN_BLOCK_LEF=$(abspath $(VIEWS_DIR))/mullan_rxe.lef \
@@ -82,6 +87,8 @@ views:
 	cp $(VIEWS_SDC) $(VIEWS_DIR)/mullan_rxe_func.sdc
 	cp $(VIEWS_DIR)/mullan_rxe_SS.spef $(VIEWS_DIR)/mullan_rxe_TT.spef
 	cp $(VIEWS_DIR)/mullan_rxe_SS.spef $(VIEWS_DIR)/mullan_rxe_FF.spef
+	$(call views_unstamp,$(addprefix $(VIEWS_DIR)/,mullan_rxe.lef $(foreach corner,$(VIEWS_CORNERS),mullan_rxe_$(corner).lib) \
+	  mullan_rxe_func.sdc mullan_rxe_shift.sdc))
 	@$(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
