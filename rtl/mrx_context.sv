@@ -124,6 +124,10 @@ module mrx_context #(
   input  logic [31:0]  flag_post_seq,
   input  logic [15:0]  flag_post_rseq,
 
+  // tracker
+  input  logic [7:0]   track_conn,
+  output logic         track_flagged,
+
   // SRAM wrappers
   output logic         key_ce,
   output logic         key_we,
@@ -205,7 +209,6 @@ module mrx_context #(
   logic [15:0] work_rseq;
   logic [$clog2(TABLE_ENTRIES)-1:0] work_entry;
   logic        work_error;
-  logic        work_report;
 
   // per macro: 0 key, 1 subkey, 2 record0, 3 record1, 4 PDU
   logic [4:0]  pending_write;
@@ -236,6 +239,7 @@ module mrx_context #(
   logic [TABLE_ENTRIES-1:0] done_hit;
   logic [TABLE_ENTRIES-1:0] flag_hit;
   logic [TABLE_ENTRIES-1:0] work_hit;
+  logic [TABLE_ENTRIES-1:0] track_hit;
   logic [TABLE_ENTRIES-1:0] free_entry;
   logic [TABLE_ENTRIES-1:0] allocate;
   logic [TABLE_ENTRIES-1:0] update_ready;
@@ -249,6 +253,7 @@ module mrx_context #(
     assign done_hit[entry] = entry_valid[entry] & (entry_conn[entry] == seg_done_conn);
     assign flag_hit[entry] = entry_valid[entry] & (entry_conn[entry] == flag_conn);
     assign work_hit[entry] = entry_valid[entry] & (entry_conn[entry] == work_conn);
+    assign track_hit[entry] = entry_valid[entry] & (entry_conn[entry] == track_conn);
     assign update_ready[entry] = entry_valid[entry] & entry_override[entry] & (entry_count[entry] == '0);
   end
 
@@ -257,6 +262,7 @@ module mrx_context #(
   assign gate_override = |(gate_hit & entry_override);
   assign flag_bad = |(flag_hit & entry_bad);
   assign flag_override = |(flag_hit & entry_override);
+  assign track_flagged = |(track_hit & (entry_bad | entry_override));
 
   // lowest free entry, used only on a miss
   assign allocate = (gate_enter & ~gate_known) ? (free_entry & (~free_entry + 1'b1)) : '0;
@@ -372,15 +378,16 @@ module mrx_context #(
   logic [7:0]  queue_push_conn;
   logic [1:0]  queue_push_reason;
   logic [31:0] queue_push_seq;
-  logic        update_push;
   logic        queue_full;
   logic        queue_empty;
 
+  // A record report from decrypt comes earlier in the stream than a
+  // tracker report of the same cycle, so the tracker's waits a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       report_q <= 1'b0;
     end else begin
-      report_q <= report_valid;
+      report_q <= report_valid | (report_q & flag_post);
     end
   end
 
@@ -391,12 +398,19 @@ module mrx_context #(
     end
   end
 
-  // The sequencer pushes only in a cycle without a tracker report.
-  assign update_push = (sequence_state == SeqFinish) & working_update & work_report & ~report_q;
-  assign queue_push = report_q | update_push;
-  assign queue_push_conn = report_q ? report_conn_q : work_conn;
-  assign queue_push_reason = report_q ? 2'd1 : 2'd2;
-  assign queue_push_seq = report_q ? report_seq_q : work_seq;
+  // A record that is not application data is reported when decrypt takes
+  // its tag's last byte.
+  assign queue_push = report_q | flag_post;
+  assign queue_push_conn = flag_post ? flag_conn : report_conn_q;
+  assign queue_push_reason = flag_post ? 2'd2 : 2'd1;
+  assign queue_push_seq = flag_post ? flag_post_seq : report_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(report_valid && report_q && flag_post))
+        else $error("mrx_context: tracker report lost behind a record report");
+    end
+  end
 
   mrx_fifo #(
     .WIDTH (42),
@@ -648,7 +662,6 @@ module mrx_context #(
       cmd_done <= 1'b0;
       command_active <= 1'b0;
       work_error <= 1'b0;
-      work_report <= 1'b0;
     end else begin
       cmd_done <= 1'b0;
       captured <= {read_pdu, read_record1, read_record0};
@@ -702,9 +715,7 @@ module mrx_context #(
         SeqModify: begin
           sequence_state <= SeqWrite;
           work_error <= 1'b0;
-          work_report <= 1'b0;
           if (working_update) begin
-            work_report <= 1'b1;
             if (record_state == StateDecrypt) begin
               pending_write <= 5'b11100;
             end else begin
@@ -741,10 +752,8 @@ module mrx_context #(
 
         SeqFinish: begin
           if (working_update) begin
-            if (!work_report || !report_q) begin
-              working_update <= 1'b0;
-              sequence_state <= resume_hold ? SeqHold : SeqIdle;
-            end
+            working_update <= 1'b0;
+            sequence_state <= resume_hold ? SeqHold : SeqIdle;
           end else begin
             cmd_done <= 1'b1;
             command_active <= 1'b0;
@@ -757,7 +766,7 @@ module mrx_context #(
     end
   end
 
-  assign clear_update = (sequence_state == SeqFinish) & working_update & (~work_report | ~report_q);
+  assign clear_update = (sequence_state == SeqFinish) & working_update;
   assign clear_work_flags = (sequence_state == SeqFinish) & ~working_update;
   assign cmd_error = work_error;
   assign core_reset = sweeping;

@@ -93,7 +93,11 @@ module mrx_ingress #(
   output logic         crypt_segment_valid,
   input  logic         crypt_segment_pop,
   output logic [31:0]  crypt_segment_seq,
-  output logic         crypt_segment_lose
+  output logic         crypt_segment_lose,
+
+  // every stored beat taken by decrypt, or only an open one left
+  output logic         crypt_empty,
+  output logic         crypt_held
 );
 
   // ==========================================================================
@@ -324,9 +328,12 @@ module mrx_ingress #(
       end
     end
 
+    // A patched beat has settled its header, so decrypt may take it.
     always_ff @(posedge clk) begin
       if (beat_push && beat_write == BeatPointer'(entry)) begin
         beat_open_q[entry] <= beat_open;
+      end else if (beat_patch && beat_write == BeatPointer'(entry + 1)) begin
+        beat_open_q[entry] <= 1'b0;
       end
     end
 
@@ -376,6 +383,9 @@ module mrx_ingress #(
   assign crypt_last = beat_last_q[crypt_read];
   assign crypt_conn = beat_conn_q[crypt_read];
   assign crypt_rseq = beat_aux_q[crypt_read][31:16];
+
+  assign crypt_empty = (crypt_count == '0);
+  assign crypt_held = (crypt_count == (BeatPointer + 1)'(1)) & beat_open_q[crypt_read] & ~beat_last_q[crypt_read];
 
   // ==========================================================================
   // Segment FIFO, one writer and two readers

@@ -42,6 +42,7 @@ module mrx_record (
   output logic [127:0] record_write_data1,
   input  logic         invalidate,
   input  logic [7:0]   invalidate_conn,
+  input  logic         conn_flagged,
   output logic         report_valid,
   output logic [7:0]   report_conn,
   output logic [31:0]  report_seq,
@@ -81,6 +82,8 @@ module mrx_record (
   output logic [31:0]  beat_aux,
   output logic         beat_open,
   output logic         beat_patch,
+  input  logic         crypt_empty,
+  input  logic         crypt_held,
   output logic         segment_push,
   input  logic         segment_full,
   output logic [31:0]  segment_seq,
@@ -438,14 +441,31 @@ module mrx_record (
           next_aux = {aux[14:13], 1'b0, length_high_kept, prefix_good, header_after};
           if (state == StateDecrypt) begin
             if (!prefix_good || (header_complete && !length_good)) begin
-              // Back to the search from the header's first byte. Its bytes
-              // in the previous beat of the segment leave raw too.
+              // An implausible header takes no bytes in this region. It
+              // first waits until decrypt has checked the inner type of
+              // every earlier record, which an open beat cannot hold.
               region_next = pointer;
               region_left = available;
-              next_state = StateSearch;
-              patch_previous = (header_count != 3'd0) & ~first;
-              next_rseq = {29'h0, header_count, prefix_window};
-              next_aux = '0;
+              if (!crypt_empty && !crypt_held) begin
+                next_aux = aux;
+              end else if (!conn_flagged) begin
+                // Back to the search from the header's first byte. Its
+                // bytes in the previous beat of the segment leave raw too.
+                next_state = StateSearch;
+                patch_previous = (header_count != 3'd0) & ~first;
+                next_rseq = {29'h0, header_count, prefix_window};
+                next_aux = '0;
+              end else begin
+                // An earlier record was not application data, so the
+                // connection is in TRACK from the header after it. Once its
+                // last tag byte has left for decrypt, the header is read
+                // again in TRACK, and the search starts after its fifth byte.
+                patch_previous = (header_count != 3'd0) & ~first;
+                next_aux = aux;
+                if (crypt_empty) begin
+                  next_state = StateTrack;
+                end
+              end
             end else begin
               region_class = fill(pointer, pointer + header_take, ClassHeader);
               set_header_rotate = 1'b1;
@@ -519,6 +539,8 @@ module mrx_record (
   logic         loading;
   logic         taking;
   logic         free_next;
+  logic         forward_gap;
+  logic         source_gap;
 
   assign forward = forward_valid & (gate_conn == conn);
   assign want_stage = gate_valid & gate_first & gate_allow & ~forward & ~(staged & (staged_conn == gate_conn)) & ~staging_read;
@@ -594,15 +616,18 @@ module mrx_record (
   // context may only be loaded into an empty tracker, after the write-back.
   assign free_next = ~beat_valid | (advance & beat_done);
 
+  // A segment after a gap waits at the gate, with the tracker empty, until
+  // decrypt has taken every earlier beat, so that a record reported at its
+  // tag enters the candidate queue ahead of any candidate after the gap.
   always_comb begin
     taking = 1'b0;
     loading = 1'b0;
     if (gate_valid && free_next) begin
       if (!gate_first) begin
         taking = 1'b1;
-      end else if (gate_allow && forward) begin
+      end else if (gate_allow && forward && !(forward_gap && (beat_valid || !crypt_empty))) begin
         taking = 1'b1;
-      end else if (gate_allow && load_ready && !beat_valid) begin
+      end else if (gate_allow && load_ready && !beat_valid && !(source_gap && !crypt_empty)) begin
         taking = 1'b1;
         loading = 1'b1;
       end
@@ -725,8 +750,6 @@ module mrx_record (
   logic [14:0]  held_position;
   logic [63:0]  held_rseq;
   logic [31:0]  segment_end;
-  logic         forward_gap;
-  logic         source_gap;
 
   assign segment_end = beat_seq + {28'h0, count};
   assign held_state = beat_valid ? next_state : state;

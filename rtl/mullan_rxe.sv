@@ -430,6 +430,9 @@ module mullan_rxe #(
   logic [31:0]  beat_aux;
   logic         beat_open;
   logic         beat_patch;
+  logic         crypt_empty;
+  logic         crypt_held;
+  logic         track_flagged;
   logic         segment_push;
   logic         segment_full;
   logic [31:0]  segment_seq;
@@ -543,7 +546,9 @@ module mullan_rxe #(
     .crypt_segment_valid   (crypt_segment_valid),
     .crypt_segment_pop     (crypt_segment_pop),
     .crypt_segment_seq     (crypt_segment_seq),
-    .crypt_segment_lose    (crypt_segment_lose)
+    .crypt_segment_lose    (crypt_segment_lose),
+    .crypt_empty           (crypt_empty),
+    .crypt_held            (crypt_held)
   );
 
   // ==========================================================================
@@ -671,6 +676,8 @@ module mullan_rxe #(
     .flag_post          (flag_post),
     .flag_post_seq      (flag_post_seq),
     .flag_post_rseq     (flag_post_rseq),
+    .track_conn         (beat_conn),
+    .track_flagged      (track_flagged),
     .key_ce             (key_ce),
     .key_we             (key_we),
     .key_addr           (key_addr),
@@ -763,6 +770,7 @@ module mullan_rxe #(
     .record_write_data1  (record_write_data1),
     .invalidate          (invalidate),
     .invalidate_conn     (invalidate_conn),
+    .conn_flagged        (track_flagged),
     .report_valid        (report_valid),
     .report_conn         (report_conn),
     .report_seq          (report_seq),
@@ -796,6 +804,8 @@ module mullan_rxe #(
     .beat_aux            (beat_aux),
     .beat_open           (beat_open),
     .beat_patch          (beat_patch),
+    .crypt_empty         (crypt_empty),
+    .crypt_held          (crypt_held),
     .segment_push        (segment_push),
     .segment_full        (segment_full),
     .segment_seq         (segment_seq),
