@@ -265,7 +265,10 @@ that header's fifth byte.
 
 Entering TRACK pushes a report (connection, reason, TCP sequence number S of
 the candidate's first byte) into a four-entry queue that firmware reads
-through CAND_INFO and CAND_SEQ. When the queue is full the report is lost
+through CAND_INFO and CAND_SEQ. The reports of one connection enter the
+queue in the order of its byte stream. Reports of different connections
+can enter in another order when they come from bytes that are less than
+the engine's depth apart. When the queue is full the report is lost
 and CAND_INFO.overflow is set. RD_CAND_SEQ always gives the candidate of a
 connection.
 
@@ -412,10 +415,16 @@ A held command takes effect between two segments of its connection: every
 segment of the connection is processed entirely with the old state or
 entirely with the new. While the command waits for the connection's
 segments inside the engine, the connection's next segment waits at ingress,
-so traffic behind it waits too. A held command never waits for more than
-the segments already accepted, so with ``m_axis_tready`` high it completes
-within 200 cycles. With ``m_axis_tready`` held low it waits as long, while
-the AXI4-Lite port stays free.
+so traffic behind it waits too. A held command waits for the segments of
+its connection whose first beat was accepted before its CMD write. With
+``m_axis_tready`` high it completes within 200 cycles of the later of two
+points: the CMD write, and the acceptance of the last beat of the segment
+of its connection that ingress had partly accepted at that write, if there
+was one. The rest of such a segment comes at the pace of the source, which
+this interface does not bound, so firmware that needs a deadline writes CMD
+while no segment of the connection is partly accepted. With
+``m_axis_tready`` held low the command waits as long, while the AXI4-Lite
+port stays free.
 
 For every command, segments whose last beat was accepted before the CMD
 write see the old state, and segments whose first beat is accepted after

@@ -591,8 +591,12 @@ segment of its connection, then writes every unit's context of that
 connection through the units' ports, then releases the segment. The wait is
 for every unit, not only the tracker, and it ends only after the PDU unit's
 write-back, because a write-back that lands after the command's write would
-undo it. A held command waits for no more than the segments already
-accepted, so with ``m_axis_tready`` high it completes within 200 cycles.
+undo it. A held command waits for the segments of its connection that
+were accepted before the CMD write, the rest of a partly accepted one
+included. With ``m_axis_tready`` high it completes within 200 cycles of the
+later of the CMD write and the last beat of that partly accepted segment.
+The commands run measures at most 54 cycles after that beat and at most 52
+after a CMD write with no segment of the connection in flight.
 
 READ waits, without holding ingress, until the segments of its connection
 that were in flight at the CMD write have left the table, then reads each
@@ -613,6 +617,20 @@ rewritten in the way of a held command (section 9.2): its next segment waits
 at ingress until none of its segments is in flight. The candidate is the
 header that follows the flagged record, and its count includes the headers
 that the segments in between carried.
+
+The reason-2 report enters the candidate queue when decrypt takes the
+record's last tag byte, ahead of a tracker report in the same cycle. Until
+the rewrite, the tracker follows the connection's records as in DECRYPT,
+which in TRACK differs only at an implausible header and at a gap. An
+implausible header in DECRYPT therefore waits until decrypt has taken every
+earlier beat but an open one, which the inner type byte of the record
+before cannot lie in. If the in-flight table then holds a flagged record of
+the connection, the header is read again in TRACK and the search starts
+after its fifth byte. Otherwise the search starts at its first byte, as in
+DECRYPT. A segment that comes after a gap waits at the gate, with the
+tracker empty, until decrypt has taken every earlier beat, so that the
+reason-2 report of a record before the gap comes first. Both waits occur
+only at an implausible header or a gap.
 
 9.4 Tag that ends in a later segment
 ------------------------------------
@@ -853,6 +871,19 @@ operation register stands between the packer and the folder. No output
 changes in value, only in timing. Its synthesis gives 68,045 cells, 2.1%
 more, in the same outline.
 
+A third change followed release 1.0, with its reason from a failing test.
+A record of inner type 21, 22 or padded, followed in the same segment by
+the bytes 00 17 03 03 00 40, gave a reason-1 candidate at the 17 and a
+reason-2 report after it, where the interface gives one reason-2 report at
+the 00 and a search from five bytes further on. The types run now covers
+it and failed on the release-1.0 RTL at cycle 16791. The change (section
+9.3) reports such a record from decrypt, makes an implausible header and a
+gap wait for decrypt, and reads the header in TRACK when a flagged record
+is in flight. It touches the tracker, the context manager and the ingress
+beat FIFO, adds no register and removes one. Its synthesis gives 67,229
+cells and the same 653 inferred clock gates as release 1.0. Release 1.1
+carries it into the layout of release 1.0 by a functional ECO.
+
 11.2 Macro row
 --------------
 
@@ -903,6 +934,98 @@ by query. The pins are placed by interface.
 
 ``clk`` and ``ctl_phase`` are placed at the southwest corner. Every port meets
 a register or leaves one, with no logic between.
+
+11.4 Spare cells
+----------------
+
+Release 1.1 adds spare cells to the routed layout of release 1.0, so that a
+later fix of a few gates can be made in the metal layers alone. The spares
+stand in clusters on a regular grid over the rows, and every cluster holds
+the same kit. Their inputs are tied, their outputs are left open, and they
+are marked dont_touch. The ECO round creates them with ``flow/spares.tcl``
+after the fillers are removed, in free gaps of the rows, so that
+legalisation moves none of them.
+
+A fix of a few gates most often changes a function, inverts or buffers a
+signal, adds a select or adds a register. The kit has a cell for each of
+these and a second inverter, since an inverted select or input is the most
+common extra. The library has no 2:1 multiplexer, so one is made from
+the AO22 and an inverter on the select. The register is the scan flop that
+every register of the design uses, so a spare flop can also be stitched
+into a chain. All spares are RVT, the flavour that power recovery gives
+cells with slack and the one of the design's three that leaks least. The kit of one cluster is listed below, with the area of each row's
+count.
+
+.. table:: Kit of one cluster
+
+   ======== ======================= ===== ========== ============
+   kind     cell                    count area (um2) inputs tied
+   ======== ======================= ===== ========== ============
+   flop     ``SDFHx1_ASAP7_75t_R``  1     0.365      low
+   ao22     ``AO22x1_ASAP7_75t_R``  1     0.131      high
+   aoi21    ``AOI21x1_ASAP7_75t_R`` 1     0.117      low
+   oai21    ``OAI21x1_ASAP7_75t_R`` 1     0.117      low
+   nand2    ``NAND2x1_ASAP7_75t_R`` 1     0.087      low
+   nor2     ``NOR2x1_ASAP7_75t_R``  1     0.087      high
+   and2     ``AND2x2_ASAP7_75t_R``  1     0.087      low
+   or2      ``OR2x2_ASAP7_75t_R``   1     0.087      high
+   buf      ``BUFx2_ASAP7_75t_R``   1     0.073      high
+   inv      ``INVx1_ASAP7_75t_R``   2     0.087      low
+   tiehi    ``TIEHIx1_ASAP7_75t_R`` 1     0.044
+   tielo    ``TIELOx1_ASAP7_75t_R`` 1     0.044
+   total                            13    1.327
+   ======== ======================= ===== ========== ============
+
+Each input is tied to the level that gives its cell the least leakage at
+SS. The flop's clock pin is tied low with its other inputs, so the flop is
+no clock sink, and the tree is not built again after release 1.0.
+
+The grid pitch follows from the delay of the wires to a spare. A spare at a
+distance d from the gates of a fix adds two wires of length d, one from the
+driving net to the spare and one from the spare to the load. An x1 RVT cell
+drives about 5.6 ps/fF at SS with an input slew of 20 ps, and signal wire
+has 0.157 fF and 21.2 ohm a um, so each wire costs 0.88 ps a um and
+0.0017 d\ :sup:`2` ps more. The two wires are to cost at most 20 ps at SS,
+2% of the 969.7 ps period and less than the delay of one x1 gate. That
+holds for d up to 11 um. The core is divided into 22 by 16 tiles of 10.78
+by 10.46 um, and each cluster stands at the centre of its tile, so no point
+of a tile lies more than 10.6 um (x plus y) from it, a cost of 19.1 ps. The
+cells of a cluster lie within 8.3 um (x plus y) of one another. A tile
+whose rows cover less than a quarter of it lies over a macro or a channel
+and gets no cluster.
+
+With its fillers and decaps removed, release 1.0 leaves the free site area
+listed below.
+
+.. table:: Free site area of release 1.0
+
+   ============================== ============ ============ =======
+   region                         rows (um2)   free (um2)   share
+   ============================== ============ ============ =======
+   band below the macro row       19,551.7     9,463.4      48.4%
+   rows east of the macro row     4,214.1      2,174.7      51.6%
+   total                          23,765.8     11,638.1     49.0%
+   ============================== ============ ============ =======
+
+There are 216 clusters, 176 in the band and 40 east of the macro row, with
+2,376 spare gates and 432 tie cells. The 2,808 cells take 286.6 um2, 2.5% of
+the free area, and raise the use of the rows from 51.0% to 52.2%. On
+release 1.0 legalisation moved none of them and none of the other cells.
+
+The leakage of the spares is the sum of each cell's Liberty leakage in the
+state of its tied inputs, as given below.
+
+.. table:: Leakage of the spares
+
+   ====== ============ ============
+   corner one cluster  216 clusters
+   ====== ============ ============
+   TT     1.14 nW      0.25 uW
+   SS     12.8 nW      2.77 uW
+   ====== ============ ============
+
+Against the idle power of 3.00 mW at SS (section 14) the spares add 0.09%,
+and idle stays at 13.1% of full load, within the limit of 15%.
 
 12 Clock tree and gating
 ========================
