@@ -36,7 +36,7 @@ include scripts/checks.mk
 include tools/scan.mk tools/xprop.mk tools/power.mk
 include tools/views.mk
 include tools/eco.mk
-include scripts/handoff.mk scripts/rate.mk
+include scripts/handoff.mk scripts/rate.mk scripts/release.mk
 
 .PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff release flow-inputs
 
