@@ -170,3 +170,38 @@ way, each with the bench run that covers it on the design as built.
      - CMD is answered at once and completion is STATUS.busy falling. A held
        command waits in the core while the AXI4-Lite port stays free.
      - ``+test=commands``, ``model/context.m``
+
+3 Release 1.0
+=============
+
+Two cases were found by reading the RTL of release 1.0 against the
+interface. Each is listed below with its fix and the test that covers it.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - A record of inner type 21, 22 or padded is followed by 00 17 03 03 00
+       40. The tracker, still in DECRYPT, searches from the 00, reports a
+       reason-1 candidate at the 17, and the later rewrite reports the 00
+       behind it. A gap behind such a record reverses the reports too.
+     - serious
+     - The record is reported when decrypt takes its last tag byte. An
+       implausible header waits for the inner types of the records before it
+       and is read in TRACK if one is flagged. A segment after a gap waits
+       until decrypt has taken every earlier beat (specification 9.3).
+     - ``+test=types`` (18 cases, failed on release 1.0 at cycle 16791)
+   * - 17
+     - A held command arrives while a segment of its connection is partly
+       accepted. It waits for the rest of that segment, whose pace the source
+       sets, so the 200-cycle bound of the interface did not hold as stated.
+     - moderate
+     - The bound is stated from the last beat of that segment (interface
+       section 7). The RTL keeps it unchanged.
+     - ``+test=commands`` (assertion, at most 54 cycles measured)
