@@ -194,8 +194,8 @@ interface. Each is listed below with its fix and the test that covers it.
      - serious
      - The record is reported when decrypt takes its last tag byte. An
        implausible header waits for the inner types of the records before it
-       and is read in TRACK if one is flagged. A segment after a gap waits
-       until decrypt has taken every earlier beat (specification 9.3).
+       and is read in TRACK if one is flagged. The first region after a gap
+       waits until decrypt has taken every earlier beat (specification 9.3).
      - ``+test=types`` (18 cases, failed on release 1.0 at cycle 16791)
    * - 17
      - A held command arrives while a segment of its connection is partly

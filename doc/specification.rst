@@ -627,10 +627,12 @@ earlier beat but an open one, which the inner type byte of the record
 before cannot lie in. If the in-flight table then holds a flagged record of
 the connection, the header is read again in TRACK and the search starts
 after its fifth byte. Otherwise the search starts at its first byte, as in
-DECRYPT. A segment that comes after a gap waits at the gate, with the
-tracker empty, until decrypt has taken every earlier beat, so that the
-reason-2 report of a record before the gap comes first. Both waits occur
-only at an implausible header or a gap.
+DECRYPT. After a gap the tracker enters the same waiting region, marked by
+a header count of 7, and then searches from the gap's first byte, so that
+the reason-2 report of a record before the gap comes first. Both waits
+occur only at an implausible header or a gap, and neither holds the gate or
+the tracker's stall, so the register enables, and with them the clock gates
+of synthesis, are those of release 1.0.
 
 9.4 Tag that ends in a later segment
 ------------------------------------
@@ -880,7 +882,7 @@ it and failed on the release-1.0 RTL at cycle 16791. The change (section
 9.3) reports such a record from decrypt, makes an implausible header and a
 gap wait for decrypt, and reads the header in TRACK when a flagged record
 is in flight. It touches the tracker, the context manager and the ingress
-beat FIFO, adds no register and removes one. Its synthesis gives 67,229
+beat FIFO, adds no register and removes one. Its synthesis gives 68,012
 cells and the same 653 inferred clock gates as release 1.0. Release 1.1
 carries it into the layout of release 1.0 by a functional ECO.
 

@@ -161,7 +161,10 @@ module mrx_record (
   logic        confirm;
   logic        armed;
 
+  logic        gap_pending;
+
   assign header_count = aux[2:0];
+  assign gap_pending = (aux[2:0] == 3'd7);
   assign header_good = (aux[2:0] == 3'd0) | aux[3];
   assign header_high = aux[11:4];
   assign confirm = aux[14];
@@ -448,6 +451,10 @@ module mrx_record (
               region_left = available;
               if (!crypt_empty && !crypt_held) begin
                 next_aux = aux;
+              end else if (gap_pending) begin
+                next_state = StateSearch;
+                next_rseq = '0;
+                next_aux = '0;
               end else if (!conn_flagged) begin
                 // Back to the search from the header's first byte. Its
                 // bytes in the previous beat of the segment leave raw too.
@@ -616,18 +623,15 @@ module mrx_record (
   // context may only be loaded into an empty tracker, after the write-back.
   assign free_next = ~beat_valid | (advance & beat_done);
 
-  // A segment after a gap waits at the gate, with the tracker empty, until
-  // decrypt has taken every earlier beat, so that a record reported at its
-  // tag enters the candidate queue ahead of any candidate after the gap.
   always_comb begin
     taking = 1'b0;
     loading = 1'b0;
     if (gate_valid && free_next) begin
       if (!gate_first) begin
         taking = 1'b1;
-      end else if (gate_allow && forward && !(forward_gap && (beat_valid || !crypt_empty))) begin
+      end else if (gate_allow && forward) begin
         taking = 1'b1;
-      end else if (gate_allow && load_ready && !beat_valid && !(source_gap && !crypt_empty)) begin
+      end else if (gate_allow && load_ready && !beat_valid) begin
         taking = 1'b1;
         loading = 1'b1;
       end
@@ -800,9 +804,12 @@ module mrx_record (
   always_ff @(posedge clk) begin
     if (taking && gate_first) begin
       if (gap) begin
-        state <= StateSearch;
+        // A gap enters DECRYPT with a header count of 7, which no header
+        // has. Its first region waits like an implausible header and then
+        // searches from the gap's first byte.
+        state <= StateDecrypt;
         remain <= '0;
-        aux <= '0;
+        aux <= 15'd7;
         rseq[34:0] <= '0;
       end else begin
         state <= load_state;
