@@ -619,14 +619,17 @@ header that follows the flagged record, and its count includes the headers
 that the segments in between carried.
 
 The reason-2 report enters the candidate queue when decrypt takes the
-record's last tag byte, ahead of a tracker report in the same cycle. Until
+record's last tag byte, ahead of a tracker report in the same cycle. A
+tracker report waits while its connection has a record whose inner type
+decrypt has found wrong and whose last tag byte it has not yet taken,
+because that record's report comes first in the stream. Until
 the rewrite, the tracker follows the connection's records as in DECRYPT,
 which in TRACK differs only at an implausible header and at a gap. An
 implausible header in DECRYPT therefore waits until decrypt has taken every
 earlier beat but an open one, which the inner type byte of the record
 before cannot lie in. If the in-flight table then holds a flagged record of
-the connection, the header is read again in TRACK and the search starts
-after its fifth byte. Otherwise the search starts at its first byte, as in
+the connection, or one whose inner type decrypt has found wrong, the header
+is read again in TRACK and the search starts after its fifth byte. Otherwise the search starts at its first byte, as in
 DECRYPT. After a gap the tracker enters the same waiting region, marked by
 a header count of 7, and then searches from the gap's first byte, so that
 the reason-2 report of a record before the gap comes first. Both waits
@@ -882,8 +885,9 @@ it and failed on the release-1.0 RTL at cycle 16791. The change (section
 9.3) reports such a record from decrypt, makes an implausible header and a
 gap wait for decrypt, and reads the header in TRACK when a flagged record
 is in flight. It touches the tracker, the context manager and the ingress
-beat FIFO, adds no register and removes one. Its synthesis gives 68,012
-cells and the same 653 inferred clock gates as release 1.0. Release 1.1
+beat FIFO, adds no register and removes one. Its synthesis gives 68,750
+cells and the same 653 inferred clock gates, over the same 12,602 register
+bits, as release 1.0. Release 1.1
 carries it into the layout of release 1.0 by a functional ECO.
 
 11.2 Macro row

@@ -381,13 +381,27 @@ module mrx_context #(
   logic        queue_full;
   logic        queue_empty;
 
-  // A record report from decrypt comes earlier in the stream than a
-  // tracker report of the same cycle, so the tracker's waits a cycle.
+  // A tracker report waits while its connection has a record whose inner
+  // type decrypt found wrong and whose last tag byte it has not taken yet,
+  // since that record's report comes first. A record report from decrypt
+  // also goes ahead of a tracker report in the same cycle. A second tracker
+  // report sends a waiting one on at once.
+  logic [TABLE_ENTRIES-1:0] report_hit;
+  logic                     report_blocked;
+  logic                     report_push;
+
+  for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_report
+    assign report_hit[entry] = entry_valid[entry] & (entry_conn[entry] == report_conn_q);
+  end
+
+  assign report_blocked = |(report_hit & entry_bad);
+  assign report_push = report_q & ~flag_post & (~report_blocked | report_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       report_q <= 1'b0;
     end else begin
-      report_q <= report_valid | (report_q & flag_post);
+      report_q <= report_valid | (report_q & ~report_push);
     end
   end
 
@@ -400,7 +414,7 @@ module mrx_context #(
 
   // A record that is not application data is reported when decrypt takes
   // its tag's last byte.
-  assign queue_push = report_q | flag_post;
+  assign queue_push = report_push | flag_post;
   assign queue_push_conn = flag_post ? flag_conn : report_conn_q;
   assign queue_push_reason = flag_post ? 2'd2 : 2'd1;
   assign queue_push_seq = flag_post ? flag_post_seq : report_seq_q;

@@ -328,12 +328,9 @@ module mrx_ingress #(
       end
     end
 
-    // A patched beat has settled its header, so decrypt may take it.
     always_ff @(posedge clk) begin
       if (beat_push && beat_write == BeatPointer'(entry)) begin
         beat_open_q[entry] <= beat_open;
-      end else if (beat_patch && beat_write == BeatPointer'(entry + 1)) begin
-        beat_open_q[entry] <= 1'b0;
       end
     end
 

@@ -447,8 +447,11 @@ module mrx_record (
               // An implausible header takes no bytes in this region. It
               // first waits until decrypt has checked the inner type of
               // every earlier record, which an open beat cannot hold.
+              // Its bytes in the previous beat of the segment leave raw.
               region_next = pointer;
               region_left = available;
+              patch_previous = (header_count != 3'd0) & ~first;
+              next_rseq = {29'h0, header_count, prefix_window};
               if (!crypt_empty && !crypt_held) begin
                 next_aux = aux;
               end else if (gap_pending) begin
@@ -456,22 +459,16 @@ module mrx_record (
                 next_rseq = '0;
                 next_aux = '0;
               end else if (!conn_flagged) begin
-                // Back to the search from the header's first byte. Its
-                // bytes in the previous beat of the segment leave raw too.
+                // back to the search from the header's first byte
                 next_state = StateSearch;
-                patch_previous = (header_count != 3'd0) & ~first;
-                next_rseq = {29'h0, header_count, prefix_window};
                 next_aux = '0;
               end else begin
                 // An earlier record was not application data, so the
-                // connection is in TRACK from the header after it. Once its
-                // last tag byte has left for decrypt, the header is read
-                // again in TRACK, and the search starts after its fifth byte.
-                patch_previous = (header_count != 3'd0) & ~first;
+                // connection is in TRACK from the header after it. The
+                // header is read again in TRACK, and the search starts
+                // after its fifth byte.
+                next_state = StateTrack;
                 next_aux = aux;
-                if (crypt_empty) begin
-                  next_state = StateTrack;
-                end
               end
             end else begin
               region_class = fill(pointer, pointer + header_take, ClassHeader);
