@@ -201,6 +201,7 @@ module mrx_record (
   logic         patch_previous;
   logic         early_request;
   logic         block_zero_sent;
+  logic         header_stop;
 
   // --------------------------------------------------------------------------
   // Body region
@@ -348,6 +349,7 @@ module mrx_record (
     annotate_pop = 1'b0;
     patch_previous = 1'b0;
     early_request = 1'b0;
+    header_stop = 1'b0;
 
     if (confirm_take) begin
       // a region of its own, without bytes
@@ -450,6 +452,7 @@ module mrx_record (
               // Its bytes in the previous beat of the segment leave raw.
               region_next = pointer;
               region_left = available;
+              header_stop = 1'b1;
               patch_previous = (header_count != 3'd0) & ~first;
               next_rseq = {29'h0, header_count, prefix_window};
               if (!crypt_empty && !crypt_held) begin
@@ -958,8 +961,9 @@ module mrx_record (
   assign beat_aux = {set_tag_last ? rseq[15:0] : aux_field[31:16], set_type ? {1'b0, aux} : aux_field[15:0]};
 
   // A beat that ends inside a header waits in the FIFO until the next beat
-  // has settled that header.
-  assign beat_open = (next_state == StateDecrypt) & (next_remain == '0) & (next_aux[2:0] != 3'd0);
+  // has settled that header. A region that stops at an implausible header
+  // never ends a beat, so it is left out, as release 1.0 had it.
+  assign beat_open = (next_state == StateDecrypt) & (next_remain == '0) & (next_aux[2:0] != 3'd0) & ~header_stop;
   assign beat_patch = advance & patch_previous;
 
   assign segment_push = advance & beat_done & first;
