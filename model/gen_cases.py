@@ -910,6 +910,20 @@ def types(directory):
         for placement in ("same", "next", "flight", "lost", "confirm_gap", "confirm_early"):
             nontype_case(scenario, conn, kind, placement)
             conn += 1
+
+    # The same records followed at once by an implausible and a plausible
+    # header that straddle two beats, nine times behind m_axis_tready low and
+    # once with it high. Before held case n, n % 8 other connections are left
+    # with a flagged record whose tag is still open.
+    conn = 90
+    other = 130
+    for number, (kind, split) in enumerate((kind, split) for kind in (21, 22, "padded")
+                                           for split in (2, 3, 4)):
+        others = range(other, other + number % 8)
+        nontype_straddle(scenario, conn, kind, split, held=True, others=others)
+        conn += 1
+        other += len(others)
+    nontype_straddle(scenario, conn, 21, 3, held=False)
     scenario.irq()
     return scenario
 
@@ -1443,6 +1457,73 @@ def nontype_case(scenario, conn, kind, placement):
     scenario.drain()
     expect_state(scenario, s.conn, engine.DECRYPT)
     scenario.read_state(s.conn)
+    scenario.check_candidates()
+
+
+def open_flagged(scenario, conn):
+    """Sets up a connection and sends it up to the middle of a flagged record's tag."""
+    sender = Sender(conn, scenario.rng)
+    sender.add_records([100])
+    bad = nontype_flagged(scenario, sender, 21)
+    sender.add_records([200, 100])
+    scenario.setup(sender)
+    send_until(scenario, sender, (bad - 8) & MASK32)
+    return sender
+
+
+def nontype_straddle(scenario, conn, kind, split, held, others=()):
+    rng = scenario.rng
+    s = Sender(conn, rng)
+    s.add_records([200, 150])
+    bad = nontype_flagged(scenario, s, kind)
+    s.stream += SHIFTED_HEADER[:5]
+    found = s.add_record(18)
+    after = s.end_seq()
+    s.add_records([300, 200])
+    opened = [open_flagged(scenario, other) for other in others]
+    scenario.setup(s)
+
+    # Start the segment inside the tag, one beat before the beat that ends
+    # with the first split bytes of the implausible header. The type byte is
+    # then found wrong in the segment before, while the tag is still open.
+    first = (bad - 16 + split) & MASK32
+    send_until(scenario, s, first)
+    scenario.drain()
+    if held:
+        # Stall egress until well after the segment is accepted, so that the
+        # header at S + 5 is read before the record end can leave.
+        scenario.new_gate()
+        scenario.tready(TREADY_LOW)
+        scenario.release()
+    seq, data = s.take((after - first) & MASK32)
+    scenario.send(s.conn, seq, data)
+    if held:
+        scenario.wait_sent()
+        scenario.wait(200)
+        scenario.tready(TREADY_HIGH)
+    scenario.drain()
+    expect_reports(scenario, [(2, bad), (1, found)])
+    expect_state(scenario, s.conn, engine.TRACK, found)
+    scenario.read_state(s.conn)
+    scenario.check_candidates()
+
+    while not any(((seq - s.next_header() - 5) & MASK32) < 1 << 30 for seq in s.pdu_seqs):
+        s.add_records([200])
+    confirm_candidate(scenario, s)
+    scenario.send_stream(s, random_sizes(rng, s.available(), 40, 80))
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.DECRYPT)
+    scenario.read_state(s.conn)
+    scenario.check_candidates()
+
+    # other tags closed after the reads
+    scenario.new_gate()
+    scenario.release()
+    for sender in opened:
+        send_until(scenario, sender, sender.end_seq())
+    scenario.drain()
+    for sender in opened:
+        expect_state(scenario, sender.conn, engine.TRACK)
     scenario.check_candidates()
 
 
