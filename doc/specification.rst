@@ -885,7 +885,7 @@ it and failed on the release-1.0 RTL at cycle 16791. The change (section
 9.3) reports such a record from decrypt, makes an implausible header and a
 gap wait for decrypt, and reads the header in TRACK when a flagged record
 is in flight. It touches the tracker, the context manager and the ingress
-beat FIFO, adds no register and removes one. Its synthesis gives 68,424
+beat FIFO, adds no register and removes one. Its synthesis gives 68,903
 cells and the same 653 inferred clock gates, over the same 12,602 register
 bits, as release 1.0. Release 1.1
 carries it into the layout of release 1.0 by a functional ECO.

@@ -784,7 +784,10 @@ module mrx_record (
   assign load_position = loading ? source_record1[78:64] - source_record1[93:79] : held_position;
   assign load_rseq = loading ? source_record1[63:0] : held_rseq;
   assign gap = loading ? source_gap : forward_gap;
-  assign load_continuing = (load_state == StateDecrypt) & ~gap & ((load_remain != '0) | (load_aux[2:0] != 3'd0));
+  // A region that stops at an implausible header never ends a beat, so no
+  // segment follows on from it, as release 1.0 had it.
+  assign load_continuing = (load_state == StateDecrypt) & ~gap & ((load_remain != '0) | (load_aux[2:0] != 3'd0))
+                         & ~(~loading & beat_valid & header_stop);
 
   always_ff @(posedge tracker_clk) begin
     if (taking && gate_first) begin
