@@ -38,7 +38,8 @@ include tools/views.mk
 include tools/eco.mk
 include scripts/handoff.mk scripts/rate.mk scripts/release.mk
 
-.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff release flow-inputs
+.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff release flow-inputs \
+        release-layout views-commit
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -142,18 +143,29 @@ gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
 
+# Release 1.1 is the routed layout of release 1.0, rebuilt from its commit,
+# with the functional ECO of the current RTL and the spare cells.
+RELEASE_VARIANT ?= release
+
+release-layout: base-layout
+	$(MAKE) --no-print-directory eco-functional ECO_FUNCTIONAL_VARIANT=$(RELEASE_VARIANT) \
+	  ECO_BASE_RESULTS=$(BASE_RESULTS) ECO_BASE_NETLIST=$(BASE_NETLIST)
+
 # Every check runs even when an earlier one fails, and the target fails at
-# the end if any did. The run's figures go to runs/signoff.csv.
+# the end if any did. The run's figures go to runs/signoff.csv. The views
+# are built first, since sign-off compares them with the committed ones.
 SIGNOFF_FLAGS ?= --record
 
 # Each step prints the time at which it ended, for the run's record.
-signoff: gds
-	@date -u +'step  layout to GDS ended %H:%M:%S'
+signoff: release-layout
+	@date -u +'step  layout ended %H:%M:%S'
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
+	$(MAKE) --no-print-directory views VARIANT=$(RELEASE_VARIANT) || status=1; \
+	date -u +'step  views ended %H:%M:%S'; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) -D synth=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(TOP) || status=1; \
 	date -u +'step  sign-off ended %H:%M:%S'; \
-	$(MAKE) --no-print-directory -k checks scan-flush xprop || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-flush xprop VARIANT=$(RELEASE_VARIANT) || status=1; \
 	date -u +'step  project checks ended %H:%M:%S'; \
 	exit $$status
 
@@ -161,5 +173,22 @@ signoff: gds
 # the figures with the committed record of that run, so the record must be
 # committed first.
 release:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -D synth=$(SYNTH_DIR) --release \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) -D synth=$(SYNTH_DIR) --release \
 	  --out build/signoff/$(TOP)_release
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The views that the chip team integrates from are committed in views/ and
+# sign-off's rebuilt check compares them with those of make views. The GDS
+# and the SPEF are too large to commit and stay in the build.
+COMMITTED_VIEWS := mullan_rxe.lef mullan_rxe.v mullan_rxe_SS.lib mullan_rxe_TT.lib mullan_rxe_FF.lib \
+                   mullan_rxe_func.sdc mullan_rxe_shift.sdc
+
+views-commit:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL  $(VIEWS_DIR)/$$file not found (make views first)"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
