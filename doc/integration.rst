@@ -22,8 +22,9 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.0 of the block. The figures come from layout
-run 019, which passed the whole sign-off run.
+These notes are for release 1.1 of the block. Release 1.1 is the routed
+layout of release 1.0 with a functional ECO and spare cells (section 11).
+The figures come from layout run 020, which passed the whole sign-off run.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -180,6 +181,48 @@ follows.
    :start-after: .. begin edges
    :end-before: .. end edges
 
+5.3 Spare cells
+---------------
+
+Release 1.1 holds 2,808 spare cells for a later fix in the metal layers
+alone. They stand in 216 clusters, one at the centre of each tile of a grid
+of 22 by 16 tiles (10.78 by 10.46 um) over the core, except tiles that lie
+mostly over the macro row or its channels. 176 clusters lie in the band
+below the macro row and 40 in the rows east of it, and no point of a tile
+is more than 10.6 um (x plus y) from its cluster. Each cluster ties its
+inputs to its own TIEHIx1 and TIELOx1 cells, on the nets
+``spare_xCCyRR_one`` and ``spare_xCCyRR_zero``, and leaves its outputs
+open. The spares, their tie cells and the tie nets are marked dont_touch.
+The flops' clock pins are tied low, so the flops are no clock sinks and are
+untimed until used. Instance names are ``spare_xCCyRR_KIND``, where CC and
+RR count the tile's column and row from the southwest corner. A fix clears
+dont_touch on the cells that it uses, moves their inputs from the tie nets
+to its signals and connects their outputs. Every cluster holds the kit
+below, all in RVT.
+
+.. table:: Kit of one spare cluster
+
+   ========== ======================= ===== =======================
+   kind       cell                    count inputs tied
+   ========== ======================= ===== =======================
+   flop       ``SDFHx1_ASAP7_75t_R``  1     low (CLK, D, SE, SI)
+   ao22       ``AO22x1_ASAP7_75t_R``  1     high
+   aoi21      ``AOI21x1_ASAP7_75t_R`` 1     low
+   oai21      ``OAI21x1_ASAP7_75t_R`` 1     low
+   nand2      ``NAND2x1_ASAP7_75t_R`` 1     low
+   nor2       ``NOR2x1_ASAP7_75t_R``  1     high
+   and2       ``AND2x2_ASAP7_75t_R``  1     low
+   or2        ``OR2x2_ASAP7_75t_R``   1     high
+   buf        ``BUFx2_ASAP7_75t_R``   1     high
+   inv        ``INVx1_ASAP7_75t_R``   2     low
+   tiehi      ``TIEHIx1_ASAP7_75t_R`` 1
+   tielo      ``TIELOx1_ASAP7_75t_R`` 1
+   ========== ======================= ===== =======================
+
+The 2,808 cells take 286.6 um2 and leak 2.77 uW at SS and 0.25 uW at TT.
+The library has no 2:1 multiplexer, so the AO22 with an inverter on the
+select serves as one.
+
 6 Power grid
 ============
 
@@ -263,6 +306,13 @@ the outline (the edge rows' rails and the pin wires), so the chip keeps at
 least that much clear of it. The block must be placed with ``place_macro``
 on the chip's tracks, because at an arbitrary offset its M4 pins leave the
 tracks and lose their access points.
+
+The abstract, the Liberty files of the three corners, the netlist and the
+SDC of both modes of release 1.1 are committed in ``views/`` with their
+generator (``make views`` and ``make views-commit``), and sign-off's
+``rebuilt`` check finds them equal to the views built from the signed-off
+layout. The GDS (about 110 MB) and the SPEF (about 139 MB a corner) are
+built by ``make views`` and not committed.
 
 9 Firmware sequences
 ====================
@@ -364,3 +414,39 @@ generated table, which lists only sign-off's items.
 .. include:: integration_tables.rst
    :start-after: .. begin limits
    :end-before: .. end limits
+
+11 Changes from release 1.0
+===========================
+
+Release 1.1 was made by a functional ECO on the signed-off layout of
+release 1.0, which was rebuilt from its commit and found identical to run
+019's. Every cell of release 1.0 that the fix does not need stands where it
+stood, and sign-off's ``frozen`` check compares the layout of release 1.1
+with that of release 1.0. The changes that reach the chip are listed below.
+
+.. table:: Release 1.1 against release 1.0
+
+   ================================ =================================================================
+   item                             release 1.1
+   ================================ =================================================================
+   outline, orientation, halo       unchanged
+   pins and pin order               unchanged, checked by ``frozen``; the abstract LEF is byte for
+                                    byte the one of release 1.0
+   supply pins, straps and bumps    unchanged
+   clock pins and clock tree        unchanged, checked by ``frozen``; no cell of the tree changed
+                                    or moved
+   function                         a record that is not application data, followed by an
+                                    implausible header or a gap, is reported and searched as the
+                                    interface says ("Mullan-RXE interface", sections 5.2 and 5.4)
+   held commands                    the 200-cycle bound counts from the later of the CMD write and
+                                    the last beat of a partly accepted segment of the connection
+                                    ("Mullan-RXE interface", section 7)
+   timing views                     new Liberty files at SS, TT and FF and a new netlist and shift
+                                    SDC; the func SDC is unchanged
+   spare cells                      2,808 spare cells in 216 clusters (section 5.3)
+   ================================ =================================================================
+
+Firmware needs no change for the fix. The reports of one connection now
+enter the candidate queue in the order of its byte stream in every case,
+and firmware that needs a deadline for a held command writes CMD while no
+segment of the connection is partly accepted.

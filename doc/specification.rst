@@ -629,7 +629,10 @@ implausible header in DECRYPT therefore waits until decrypt has taken every
 earlier beat but an open one, which the inner type byte of the record
 before cannot lie in. If the in-flight table then holds a flagged record of
 the connection, or one whose inner type decrypt has found wrong, the header
-is read again in TRACK and the search starts after its fifth byte. Otherwise the search starts at its first byte, as in
+is read again in TRACK and the search starts after its fifth byte. While
+such a header is split across two segments, a READ finds the connection in
+TRACK with the tracker's previous candidate and without the count from the
+candidate, until the header's last byte arrives. Otherwise the search starts at its first byte, as in
 DECRYPT. After a gap the tracker enters the same waiting region, marked by
 a header count of 7, and then searches from the gap's first byte, so that
 the reason-2 report of a record before the gap comes first. Both waits
