@@ -70,7 +70,20 @@ for match in instance.finditer(text):
 if not masters:
     fail(f"no ASAP7 cell in {netlist_path}")
 
+# Pins of each instance, and the nets that tie cells drive
+pins = {}
+for match in re.finditer(r"^\s*[A-Za-z0-9_]+_ASAP7_75t_(?:L|R|SL)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
+                         text, re.M | re.S):
+    pins[match[1].lstrip("\\")] = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)", match[2]))
+tied_low = {connections.get("L") for name, connections in pins.items() if masters.get(name) == "TIELOx1"}
+tied_low.discard(None)
+
+# A spare flop stands outside the chains. It is told apart by its clock,
+# scan enable and scan input, which a tie cell holds low, so it never
+# captures or shifts.
 scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+spares = {name for name in scan_flops
+          if all(pins.get(name, {}).get(pin) in tied_low for pin in ("CLK", "SE", "SI"))}
 listed = [flop for flops in chains.values() for flop in flops]
 problems = []
 for flop in listed:
@@ -83,11 +96,15 @@ for flop in listed:
     if flop in seen:
         problems.append(f"{flop} is listed twice")
     seen.add(flop)
-for flop in sorted(scan_flops - seen):
+for flop in sorted(scan_flops - seen - spares):
     problems.append(f"scan flop {flop} is in no chain")
+for flop in sorted(spares & seen):
+    problems.append(f"scan flop {flop} is in a chain with its clock tied low")
 plain = sorted(name for name, master in masters.items() if re.match(r"^DFF|^DHL|^DLL", master))
 for flop in plain:
     problems.append(f"{flop} is a {masters[flop]} outside the chains")
+if spares:
+    print(f"note  {len(spares)} spare scan flops with clock, scan enable and scan input tied low, outside the chains")
 if problems:
     for problem in problems[:20]:
         print(f"FAIL  {problem}")
