@@ -395,12 +395,12 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 10.2 Known limits
 -----------------
 
-The limits below were found by the runs of release 1.0 and are not in the
-generated table, which lists only sign-off's items.
+The limits below were found by the runs of releases 1.0 and 1.1 and are
+not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 3.3 ps at SS, on the path from the
-  ingress hash queue's read pointer into the GHASH operation register. Hold
-  inside the block is 10.6 ps at FF. Timing the block flat inside the chip
+- The setup slack inside the block is 3.6 ps at SS (run 020), on a patched
+  path from the record tracker into the in-flight table. Hold inside the
+  block is 10.7 ps at FF. Timing the block flat inside the chip
   can read hold a few picoseconds worse than the block alone.
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. Without a driver, the SS model session reads -1.7 ps of

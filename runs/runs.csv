@@ -16,3 +16,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 015,ECO round on run 014 (flow extraction),1.1,0.0,5.0,incremental,0,23084
 016,GDS and whole sign-off,15.4,0.0,9.4,20,0,22571
 019,GDS and whole sign-off (release 1.0),3.3,0.0,10.6,1,0,22661
+020,functional ECO on run 019 and whole sign-off (release 1.1),3.6,0.0,10.7,not read,0,22956
