@@ -233,6 +233,12 @@ flop shorter than in release 1.0 (886), and the note ``216 spare scan
 flops with clock, scan enable and scan input tied low, outside the
 chains``.
 
+All project checks then ran again together in the same clone at
+``b92cd5b`` (``make -k checks scan-flush xprop VARIANT=release``, 14:21 to
+14:55) and passed: clock tree, trunk, SLVT share 2.0%, idle 13.2% and
+quarter 30.0%, scan flush 16 of 16, four-state run. ``make signoff`` was
+not rerun as one command.
+
 7 Not checked and open
 ======================
 
