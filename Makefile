@@ -143,13 +143,13 @@ gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
 
-# Release 1.1 is the routed layout of release 1.0, rebuilt from its commit,
-# with the functional ECO of the current RTL and the spare cells.
+# Release 1.2 is the routed layout of release 1.1, rebuilt from its commit,
+# with the functional ECO of the current RTL.
 RELEASE_VARIANT ?= release
 
-release-layout: base-layout
+release-layout: previous-layout
 	$(MAKE) --no-print-directory eco-functional ECO_FUNCTIONAL_VARIANT=$(RELEASE_VARIANT) \
-	  ECO_BASE_RESULTS=$(BASE_RESULTS) ECO_BASE_NETLIST=$(BASE_NETLIST)
+	  ECO_BASE_RESULTS=$(PREVIOUS_RESULTS) ECO_BASE_NETLIST=$(PREVIOUS_NETLIST)
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The run's figures go to runs/signoff.csv. The views
