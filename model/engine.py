@@ -284,8 +284,10 @@ class CandidateQueue:
     def __init__(self):
         self.entries = []
         self.overflow = False
+        self.offered = []
 
     def push(self, entry):
+        self.offered.append(entry)
         if len(self.entries) >= QUEUE_DEPTH:
             self.overflow = True
         else:
@@ -484,11 +486,8 @@ class Engine:
         if len(context.header) < 5:
             return
         if not plausible(context.header):
-            if context.confirm:
-                raise AmbiguousCase("implausible header in TRACK with a confirm pending")
-            context.state = SEARCH
-            context.window = []
-            context.header = bytearray()
+            # as a gap, but the search starts after the header's fifth byte
+            self._gap(context)
             return
         context.count += 1
         context.phase = "body"

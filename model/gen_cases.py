@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import sys
 
@@ -501,6 +502,32 @@ def resync(directory):
     confirm_candidate(scenario, senders[4])
     scenario.send_stream(senders[4], [64] * 8)
     scenario.drain()
+
+    # report order behind a flagged record, a report at a pop of a full
+    # queue, and READ and CONFIRM while the header after a flagged record is split
+    scenario.track_reports()
+    for number, kind in enumerate(KINDS):
+        held_report_sweep(scenario, 64 + 2 * number, 65 + 2 * number, kind, SWEEP_KEPT[kind])
+    full_queue_pop(scenario, range(80, 85), range(POP_CYCLES))
+    conn = 70
+    for split in range(5):
+        split_window(scenario, conn, KINDS[split % 3], split, confirm_first=True)
+        conn += 1
+    for split in range(1, 5):
+        split_window(scenario, conn, KINDS[split % 3], split, confirm_first=False)
+        conn += 1
+
+    # reports due at the end of a tag that straddles segments, that shares a
+    # segment with the next headers, or that a gap cuts
+    tag_report_cases(scenario)
+
+    # a confirm accepted in the split window, then the rest of the header
+    for split in range(1, 5):
+        split_window(scenario, 89 + split, KINDS[split % 3], split, confirm_first=True, confirm_gap=False)
+
+    # a reason-1 report behind a reason-2 report, with segments of other
+    # connections and a split header of a connection in SEARCH behind them
+    early_report_cases(scenario)
     return scenario
 
 
@@ -925,6 +952,9 @@ def types(directory):
         other += len(others)
     nontype_straddle(scenario, conn, 21, 3, held=False)
     scenario.irq()
+
+    # READ and other commands while a flagged record's tag is open
+    tag_cut_cases(scenario)
     return scenario
 
 
@@ -1308,6 +1338,9 @@ def random_mix(directory):
     scenario.drain()
     scenario.check_candidates()
     scenario.events = events
+
+    # many connections resynchronising at once, one long seed
+    resync_random(scenario, RESYNC_ROUNDS_LONG)
     return scenario
 
 
@@ -1528,6 +1561,716 @@ def nontype_straddle(scenario, conn, kind, split, held, others=()):
 
 
 # ----------------------------------------------------------------------------
+# 14 Report order behind a flagged record
+# ----------------------------------------------------------------------------
+
+KINDS = (21, 22, "padded")
+
+# Source idle cycles swept before the other connection's segment, and before
+# the report that meets a pop of a full queue
+SWEEP_CYCLES = 48
+SWEEP_CYCLES_OTHER = 32
+POP_CYCLES = 40
+
+# Idle cycles kept from the sweep: both ends, the first three and those in
+# which B's header beat was accepted within 3 cycles of the flagged record's
+# record end in the debug trace.
+SWEEP_KEPT = {21: (0, 1, 2) + tuple(range(23, 30)) + (SWEEP_CYCLES - 1,),
+              22: (0, 1, 2) + tuple(range(22, 29)) + (SWEEP_CYCLES_OTHER - 1,),
+              "padded": (0, 1, 2) + tuple(range(24, 30)) + (SWEEP_CYCLES_OTHER - 1,)}
+
+
+def search_segment(rng, lead):
+    """Raw bytes with one plausible header after lead bytes, and its 64-byte body."""
+    return filler(rng, lead) + traffic.record_header(0x40) + filler(rng, 64)
+
+
+def confirm_with_pdu(scenario, sender):
+    """Confirms the model's candidate, with a PDU start after the record at which
+    decryption resumes."""
+    while not any(((seq - sender.next_header() - 5) & MASK32) < 1 << 30 for seq in sender.pdu_seqs):
+        sender.add_records([200])
+    return confirm_candidate(scenario, sender)
+
+
+def held_report_sweep(scenario, conn_a, conn_b, kind, idles):
+    """Connection A ends a flagged record, then a gap and a plausible header
+    whose report must wait for the flagged record's report. Connection B, in
+    SEARCH, reaches a header after each number of source idle cycles. The
+    records are the same in every position, so only B's timing moves."""
+    rng = scenario.rng
+    a = Sender(conn_a, rng)
+    a.add_records([200])
+    b = Sender(conn_b, rng)
+    scenario.setup(a)
+    scenario.setup(b)
+    b_seq = b.tcp_seq
+
+    for idle in idles:
+        a.add_records([100])
+        bad = nontype_flagged(scenario, a, kind)
+        lead = a.add_record(60)
+        found = a.add_record(120)
+        a.add_records([100])
+        send_until(scenario, a, (bad - 64) & MASK32)
+        scenario.drain()
+
+        # the flagged record's tag ends the segment, the next starts 3 bytes before P
+        scenario.new_gate()
+        scenario.release()
+        seq, data = a.take(64)
+        scenario.send(a.conn, seq, data)
+        a.skip((found - 3 - a.stream_seq) & MASK32)
+        seq, data = a.take(24)
+        scenario.send(a.conn, seq, data)
+        b_seq = (b_seq + 5000) & MASK32
+        data = search_segment(rng, 3)
+        scenario.send(b.conn, b_seq, data, gaps=[idle] + [0] * (len(data) // 8))
+        scenario.drain()
+        expect_state(scenario, a.conn, engine.TRACK, found)
+        assert lead != found
+        scenario.settle_reports()
+        if idle % 8 == 0:
+            scenario.read_state(a.conn)
+        confirm_with_pdu(scenario, a)
+        assert not scenario.model.registers.error
+        scenario.send_stream(a, [64] * ((a.available() + 63) // 64))
+        scenario.drain()
+        expect_state(scenario, a.conn, engine.DECRYPT)
+
+
+def split_window(scenario, conn, kind, split, confirm_first, confirm_gap=True):
+    """An implausible header after a flagged record, its first split bytes at
+    the end of a segment. READ and CONFIRM are given between the segments."""
+    rng = scenario.rng
+    s = Sender(conn, rng)
+    s.add_records([150, 200, 250, 200])
+    scenario.setup(s)
+
+    # an earlier resync leaves a previous candidate
+    seq, data = s.take(64)
+    scenario.send(s.conn, seq, data)
+    s.skip(100)
+    send_until(scenario, s, (s.next_header() + 40) & MASK32)
+    scenario.drain()
+    scenario.settle_reports()
+    previous, _ = confirm_with_pdu(scenario, s)
+    s.add_records([120])
+    bad = nontype_flagged(scenario, s, kind)
+    s.stream += SHIFTED_HEADER + filler(rng, 64)
+    found = s.add_record(250)
+    s.add_records([300, 200])
+
+    if split % 2:
+        send_until(scenario, s, (bad + split) & MASK32)
+    else:
+        send_until(scenario, s, bad)
+        if split:
+            send_until(scenario, s, (bad + split) & MASK32)
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.TRACK, bad)
+    scenario.read_state(s.conn)
+    rejected_confirm(scenario, s, previous)
+    scenario.read_state(s.conn)
+
+    if confirm_first:
+        # a CONFIRM of the reason-2 candidate is accepted, and a gap makes it stale
+        scenario.confirm(s, bad, (found + 5) & MASK32, rseq=0)
+        assert not scenario.model.registers.error
+        expect_state(scenario, s.conn, engine.TRACK, bad, pending=True)
+        scenario.read_state(s.conn)
+        if confirm_gap:
+            s.skip(5 - split + 6)
+        else:
+            # the rest of the header ends TRACK, and the confirm with it
+            seq, data = s.take(5 - split + 8)
+            scenario.send(s.conn, seq, data)
+            scenario.drain()
+            expect_state(scenario, s.conn, engine.SEARCH)
+            scenario.read_state(s.conn)
+            rejected_confirm(scenario, s, bad)
+    send_until(scenario, s, (found + 100) & MASK32, size=48)
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.TRACK, found)
+    scenario.settle_reports()
+    scenario.read_state(s.conn)
+    rejected_confirm(scenario, s, bad)
+    confirm_with_pdu(scenario, s)
+    scenario.send_stream(s, random_sizes(rng, s.available(), 40, 80))
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.DECRYPT)
+    scenario.settle_reports()
+
+
+def full_queue_pop(scenario, conns, idles):
+    """Four reports fill the queue, and a fifth arrives around the write that
+    removes the head."""
+    rng = scenario.rng
+    senders = [Sender(conn, rng) for conn in conns]
+    for sender in senders:
+        scenario.setup(sender)
+    seqs = [sender.tcp_seq for sender in senders]
+    for idle in idles:
+        scenario.new_gate()
+        scenario.release()
+        for index, sender in enumerate(senders):
+            seqs[index] = (seqs[index] + 5000) & MASK32
+            if index == len(senders) - 1:
+                scenario.drain()
+                scenario.new_gate()
+                data = search_segment(rng, 3)
+                scenario.send(sender.conn, seqs[index], data, gaps=[idle] + [0] * (len(data) // 8))
+                scenario.release()
+                scenario.pop_reports(1)
+            else:
+                scenario.send(sender.conn, seqs[index], search_segment(rng, 3))
+        scenario.settle_reports()
+
+
+# ----------------------------------------------------------------------------
+# 15 Many connections resynchronising at once
+# ----------------------------------------------------------------------------
+
+RESYNC_CONNS = (100, 113, 126, 139, 152, 165, 178, 191, 204, 217)
+RESYNC_ROUNDS_LONG = 1500
+RESYNC_ROUNDS_SHORT = 400
+
+
+def resync_random_run(directory, seed):
+    scenario = Scenario("resync_random", seed)
+    start(scenario)
+    resync_random(scenario, RESYNC_ROUNDS_SHORT)
+    return scenario
+
+
+def refill(scenario, sender, flagged):
+    """Appends records, some of them flagged. A flagged record is often
+    followed by an implausible header, with a plausible one 5 bytes on."""
+    rng = scenario.rng
+    for _ in range(3):
+        if rng.random() < 0.4:
+            flagged.append(nontype_flagged(scenario, sender, rng.choice(KINDS)))
+            choice = rng.random()
+            if choice < 0.4:
+                sender.stream += SHIFTED_HEADER[:5]
+            elif choice < 0.6:
+                sender.stream += SHIFTED_HEADER[:5] + filler(rng, rng.randint(0, 40))
+        sender.add_record(rng.randint(24, 400))
+
+
+def probe_segment(model, conn, seq, data):
+    """True when the model settles the segment on its own connection."""
+    probe = engine.Engine.__new__(engine.Engine)
+    probe.registers = model.registers
+    probe.segment_count = model.segment_count
+    probe.connections = list(model.connections)
+    probe.connections[conn] = copy.deepcopy(model.connections[conn])
+    probe.candidates = engine.CandidateQueue()
+    probe.segment = None
+    try:
+        probe.process_segment(conn, seq, data)
+    except engine.AmbiguousCase:
+        return False
+    return True
+
+
+def in_split_window(context):
+    return context.state == engine.TRACK and context.phase == "header" and 0 < len(context.header) < 5
+
+
+WINDOW_NAMES = ("straddled tags", "tag, implausible and plausible header in one segment",
+                "reason-2 then reason-1 five bytes on", "short segments behind a tag",
+                "tready bursts", "tready low cycles", "READs in split windows",
+                "CONFIRMs in split windows", "of them accepted", "split windows after a flagged record")
+
+
+def resync_random(scenario, rounds, conns=RESYNC_CONNS):
+    """Random segments, gaps, split headers and tags, flagged records, READs,
+    CONFIRMs and pops on many connections, with random m_axis_tready."""
+    rng = scenario.rng
+    senders = [Sender(conn, rng) for conn in conns]
+    candidates = {sender.conn: [] for sender in senders}
+    flagged = {sender.conn: [] for sender in senders}
+    windows = dict.fromkeys(WINDOW_NAMES, 0)
+    for sender in senders:
+        sender.add_records([rng.randint(24, 300)])
+        refill(scenario, sender, flagged[sender.conn])
+        scenario.setup(sender)
+    scenario.track_reports()
+    popped = 0
+
+    def distance(seq, sender):
+        return (seq - sender.stream_seq) & MASK32
+
+    def send(sender, size, gaps=None):
+        """Sends a segment and returns the reason-2 reports that it gave, or
+        None when the model cannot settle it."""
+        seq, data = sender.take(size)
+        if not data or not probe_segment(scenario.model, sender.conn, seq, data):
+            # dropped, so the next segment of the connection starts with a gap
+            return None
+        if gaps is None:
+            gaps = [rng.choice((0, 0, 0, 1, 3)) for _ in range((len(data) + 7) // 8)]
+        offered = len(scenario.model.candidates.offered)
+        scenario.send(sender.conn, seq, data, gaps=gaps)
+        ends = [entry.seq for entry in scenario.model.candidates.offered[offered:] if entry.reason == 2]
+        stop = (seq + len(data)) & MASK32
+        context = scenario.model.connections[sender.conn]
+        for end in flagged[sender.conn]:
+            if context.state == engine.DECRYPT and context.phase == "body" and 0 < ((end - stop) & MASK32) < 16:
+                windows["straddled tags"] += 1
+            if end in ends and 10 <= ((stop - end) & MASK32) < len(data):
+                windows["tag, implausible and plausible header in one segment"] += 1
+        return ends
+
+    for _ in range(rounds):
+        sender = rng.choice(senders)
+        context = scenario.model.connections[sender.conn]
+        action = rng.random()
+        if context.state == engine.TRACK and context.candidate_seq not in candidates[sender.conn]:
+            candidates[sender.conn].append(context.candidate_seq)
+
+        if in_split_window(context) and rng.random() < 0.5:
+            # READ and CONFIRM between the segments of a split header
+            if context.count < 0:
+                windows["split windows after a flagged record"] += 1
+            if rng.random() < 0.7:
+                scenario.read_state(sender.conn)
+                windows["READs in split windows"] += 1
+            if rng.random() < 0.6:
+                candidate = context.candidate_seq
+                if rng.random() < 0.3 and candidates[sender.conn]:
+                    candidate = rng.choice(candidates[sender.conn])
+                later = [seq for seq in sender.pdu_seqs if 5 <= ((seq - candidate) & MASK32) < 4000]
+                pdu_seq = min(later, key=lambda seq: (seq - candidate) & MASK32) if later else (candidate + 5) & MASK32
+                scenario.confirm(sender, candidate, pdu_seq, rseq=sender.header_seqs.get(candidate, 0))
+                windows["CONFIRMs in split windows"] += 1
+                windows["of them accepted"] += int(not scenario.model.registers.error)
+            continue
+
+        if action < 0.04:
+            scenario.tready(rng.choice((TREADY_HIGH, TREADY_RANDOM, TREADY_RANDOM)), rng.choice((30, 60, 90)))
+        elif action < 0.08:
+            # a burst of m_axis_tready low over the traffic that follows
+            low = rng.randint(16, 64)
+            scenario.wait_sent()
+            scenario.tready(TREADY_LOW)
+            scenario.wait(low)
+            scenario.tready(TREADY_HIGH)
+            windows["tready bursts"] += 1
+            windows["tready low cycles"] += low
+        elif action < 0.20 or len(scenario.reports) - popped >= 3:
+            # The pop follows the segments before it by a few cycles, and later
+            # segments wait for it, so that overflow stays rare.
+            scenario.wait_sent()
+            scenario.wait(rng.randint(0, 40))
+            scenario.pop_reports(rng.choice((0, 0, 1, 2)))
+            scenario.new_gate()
+            scenario.release()
+            popped = len(scenario.reports)
+        elif action < 0.24:
+            scenario.read_state(sender.conn)
+        elif action < 0.36 and context.state == engine.TRACK:
+            # the model's candidate, or now and then an older one
+            candidate = context.candidate_seq
+            if rng.random() < 0.25 and candidates[sender.conn]:
+                candidate = rng.choice(candidates[sender.conn])
+            later = [seq for seq in sender.pdu_seqs if 5 <= ((seq - candidate) & MASK32) < 4000]
+            pdu_seq = min(later, key=lambda seq: (seq - candidate) & MASK32) if later else (candidate + 5) & MASK32
+            scenario.confirm(sender, candidate, pdu_seq, rseq=sender.header_seqs.get(candidate, 0))
+        else:
+            if sender.available() < 500:
+                refill(scenario, sender, flagged[sender.conn])
+            if action < 0.40 and (context.state != engine.DECRYPT or rng.random() < 0.3):
+                sender.skip(rng.randint(1, 300))
+            ahead = [end for end in flagged[sender.conn] if distance(end, sender) < sender.available()]
+            if ahead and (action < 0.62 or context.state == engine.DECRYPT):
+                # end inside the tag, inside the header after it, or after the header 5 bytes on
+                end = min(ahead, key=lambda seq: distance(seq, sender))
+                place = rng.choice((-rng.randint(1, 15), rng.randint(1, 4), 10 + rng.randint(0, 3)))
+                size = max(1, distance(end, sender) + place)
+            elif action < 0.70 and sender.headers_ahead():
+                # end the segment inside the next header
+                header = sender.next_header(strictly_after=True)
+                size = distance(header, sender) + rng.randint(1, 4)
+            else:
+                size = rng.choice((16, 64, 64, rng.randint(1, 200)))
+            if send(sender, size) and rng.random() < 0.6:
+                # short segments of other connections right behind the tag
+                for other in rng.sample([s for s in senders if s is not sender], rng.randint(1, 2)):
+                    if other.available() < 500:
+                        refill(scenario, other, flagged[other.conn])
+                    if send(other, rng.randint(1, 16), gaps=[0, 0]) is not None:
+                        windows["short segments behind a tag"] += 1
+
+    scenario.tready(TREADY_HIGH)
+    scenario.settle_reports()
+
+    # reason-2 reports followed on their connection by a reason-1 report 5 bytes on
+    last = {}
+    for conn, reason, seq, _ in scenario.reports:
+        if reason == 1 and last.get(conn) == (2, (seq - 5) & MASK32):
+            windows["reason-2 then reason-1 five bytes on"] += 1
+        last[conn] = (reason, seq)
+    scenario.windows = windows
+
+
+# ----------------------------------------------------------------------------
+# 16 Reports due at the last byte of a flagged record's tag
+# ----------------------------------------------------------------------------
+
+# Source idle cycles before B's segment, and cycles from the acceptance of A's
+# second segment to the release of m_axis_tready
+TAG_IDLE_CYCLES = range(40)
+TAG_HELD_CYCLES = range(0, 65, 2)
+
+# The place of a record in the in-flight table cannot be seen at the ports, so
+# the pairs differ in their low connection bits and up to seven one-beat
+# segments of another connection are in flight ahead of A's segments.
+TAG_PAIRS = ((130, 139), (133, 146), (135, 140), (136, 149), (138, 155), (141, 150), (143, 152),
+             (144, 157))
+TAG_PAD_CONN = 160
+TAG_SPANS = {"straddle": (1, 2, 7, 8, 15), "whole": (0, 3, 6), "gap": (1, 7, 15)}
+
+# Positions kept from the full sweep, as idle and held cycles. Besides both
+# ends and the first three idle cycles, the idle cycles are those in which
+# B's header beat was accepted within 3 cycles of F's record end, and the
+# held cycles are the pairs between which F's record end starts or stops
+# being delayed by the release. A gap keeps the cycles of the straddle with
+# the same k. The skipped positions still count, so that every kept one has
+# the pad segments and the kind of F that it had in the full sweep.
+TAG_KEPT = {
+    ("straddle", 1): (tuple(range(3)) + tuple(range(29, 36)) + (39,), (0, 10, 12, 14, 16, 22, 24, 30, 32, 34, 64)),
+    ("straddle", 2): (tuple(range(3)) + tuple(range(29, 35)) + (39,), (0, 22, 24, 28, 30, 32, 34, 64)),
+    ("straddle", 7): (tuple(range(3)) + tuple(range(27, 34)) + (39,), (0, 8, 10, 12, 18, 20, 26, 28, 30, 64)),
+    ("straddle", 8): (tuple(range(3)) + tuple(range(23, 31)) + (39,), (0, 18, 20, 24, 26, 28, 64)),
+    ("straddle", 15): (tuple(range(3)) + tuple(range(27, 33)) + (39,), (0, 16, 18, 22, 24, 26, 28, 64)),
+    ("whole", 0): (tuple(range(3)) + tuple(range(23, 29)) + (39,), (0, 14, 16, 20, 22, 24, 26, 64)),
+    ("whole", 3): (tuple(range(3)) + tuple(range(26, 35)) + (39,), (0, 14, 16, 18, 20, 22, 24, 64)),
+    ("whole", 6): (tuple(range(3)) + tuple(range(25, 35)) + (39,), (0, 12, 14, 16, 18, 22, 24, 64)),
+}
+TAG_KEPT.update({("gap", span): TAG_KEPT[("straddle", span)] for span in TAG_SPANS["gap"]})
+
+
+class TagSweep:
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.pad = Sender(TAG_PAD_CONN, scenario.rng)
+        self.pad.add_records([100])
+        scenario.setup(self.pad)
+        self.pad_seq = (self.pad.tcp_seq + 5000) & MASK32
+        self.positions = 0
+        self.log = []
+
+    def pads(self, count):
+        scenario = self.scenario
+        for _ in range(count):
+            scenario.send(TAG_PAD_CONN, self.pad_seq, filler(scenario.rng, 8))
+            self.pad_seq = (self.pad_seq + 8) & MASK32
+
+
+def tag_report_sweep(scenario, sweep, construction, span, pair, timings):
+    """A's flagged record F ends in A's second segment, or is cut by a gap at
+    its start. A's reason-1 report of the header P that follows falls due
+    right after F's reason-2 report, and B reaches a header behind it."""
+    rng = scenario.rng
+    a = Sender(pair[0], rng)
+    a.add_records([200])
+    b = Sender(pair[1], rng)
+    scenario.setup(a)
+    scenario.setup(b)
+    b_seq = b.tcp_seq
+
+    idle_kept, held_kept = TAG_KEPT[(construction, span)]
+    for held, cycles in timings:
+        position = sweep.positions
+        sweep.positions += 1
+        if cycles not in (held_kept if held else idle_kept):
+            continue
+        end = nontype_flagged(scenario, a, KINDS[position % 3])
+        if construction == "gap":
+            a.stream += filler(rng, 20)
+        else:
+            a.stream += SHIFTED_HEADER[:5]
+        found = a.add_record(40)
+        a.add_records([40])
+        if construction == "whole":
+            cut = (end - 16 - span) & MASK32
+        else:
+            cut = (end - span) & MASK32
+
+        send_until(scenario, a, (cut - 24) & MASK32)
+        scenario.drain(4)
+        scenario.new_gate()
+        if held:
+            scenario.tready(TREADY_LOW)
+        scenario.release()
+        sweep.pads(position % 8)
+        seq, data = a.take(24)
+        scenario.send(a.conn, seq, data)
+        if construction == "gap":
+            # the rest of the tag is lost, and the segment starts 3 bytes before P
+            a.skip((found - 3 - a.stream_seq) & MASK32)
+        seq, data = a.take(((found + 8) - a.stream_seq) & MASK32)
+        scenario.send(a.conn, seq, data)
+        second = len(scenario.beat_words) - 1
+        b_seq = (b_seq + 5000) & MASK32
+        data = search_segment(rng, 3)
+        scenario.send(b.conn, b_seq, data, gaps=[0 if held else cycles] + [0] * (len(data) // 8))
+        if held:
+            scenario.op(OP_WAIT_BEAT, second)
+            scenario.wait(cycles)
+            scenario.tready(TREADY_HIGH)
+        expect_state(scenario, a.conn, engine.TRACK, found)
+        expect_state(scenario, b.conn, engine.TRACK)
+        sweep.log.append((construction, span, pair, held, cycles, second))
+        scenario.settle_reports()
+        if position % 8 == 0:
+            scenario.read_state(a.conn)
+
+        # PDU_SEQ at P has passed when decryption starts, so the position stays unknown
+        scenario.confirm(a, found, found)
+        assert not scenario.model.registers.error
+    send_until(scenario, a, a.end_seq())
+    scenario.drain()
+    expect_state(scenario, a.conn, engine.DECRYPT)
+
+
+def tag_report_cases(scenario):
+    sweep = TagSweep(scenario)
+    timings = [(False, cycles) for cycles in TAG_IDLE_CYCLES] + [(True, cycles) for cycles in TAG_HELD_CYCLES]
+    number = 0
+    for construction in ("straddle", "whole", "gap"):
+        for span in TAG_SPANS[construction]:
+            tag_report_sweep(scenario, sweep, construction, span, TAG_PAIRS[number % len(TAG_PAIRS)], timings)
+            number += 1
+    return sweep
+
+
+# ----------------------------------------------------------------------------
+# 17 Commands between a flagged record's type byte and its last tag byte
+# ----------------------------------------------------------------------------
+
+TAG_CUT_CONN = 170
+TAG_CUT_OTHERS = (171, 172)
+
+
+class TagCut:
+    def __init__(self, scenario):
+        rng = scenario.rng
+        self.scenario = scenario
+        self.flagged = Sender(TAG_CUT_CONN, rng)
+        self.flagged.add_records([100])
+        self.others = [Sender(conn, rng) for conn in TAG_CUT_OTHERS]
+        for sender in [self.flagged] + self.others:
+            sender.add_records([400])
+            scenario.setup(sender)
+        self.positions = 0
+
+    def other(self, number, size):
+        sender = self.others[number % len(self.others)]
+        if sender.available() < size:
+            sender.add_records([400])
+        seq, data = sender.take(size)
+        self.scenario.send(sender.conn, seq, data)
+
+
+def tag_cut_case(scenario, cut, offset, command, spread, kind):
+    """The first segment starts 16 + offset bytes before the flagged record's
+    type byte and ends after cut of its 17 type and tag bytes. A command on
+    the connection, and segments of other connections, come before the rest."""
+    cases = scenario.tag_cut
+    rng = scenario.rng
+    s = cases.flagged
+    position = cases.positions
+    cases.positions += 1
+    s.add_records([60])
+    end = nontype_flagged(scenario, s, kind)
+    found = s.add_record(60)
+    s.add_records([120])
+    type_seq = (end - 17) & MASK32
+    first = (type_seq - 16 - offset) & MASK32
+
+    send_until(scenario, s, first)
+    scenario.drain(4)
+    scenario.new_gate()
+    scenario.release()
+    seq, data = s.take(16 + offset + cut)
+    scenario.send(s.conn, seq, data)
+    if spread:
+        cases.other(position, rng.randint(1, 16))
+
+    if command == "read":
+        scenario.read_state(s.conn)
+    elif command == "confirm":
+        rejected_confirm(scenario, s, found)
+    elif command == "rekey":
+        # the same key, so the record's keystream and tag stay as they were
+        scenario.load_keys(s.key, s.subkey, s.iv)
+        scenario.command(engine.REKEY, s.conn)
+    elif command == "unknown":
+        scenario.command(6, s.conn)
+        assert scenario.model.registers.error
+
+    # the rest of the tag, one byte at a time between other connections
+    if spread:
+        for _ in range(2):
+            if ((end - s.stream_seq) & MASK32) > 1:
+                seq, data = s.take(1)
+                scenario.send(s.conn, seq, data)
+                cases.other(position + 1, rng.randint(1, 8))
+    send_until(scenario, s, (found + 8) & MASK32)
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.TRACK, found)
+    expect_reports(scenario, [(2, end)])
+    scenario.check_candidates()
+    confirm_with_pdu(scenario, s)
+    assert not scenario.model.registers.error
+
+
+def tag_cut_positions():
+    """(cut, offset, command, spread, kind) of each position, where cut is the
+    number of the 17 type and tag bytes in the first segment."""
+    positions = []
+    for cut in range(18):
+        offset = (5 * cut) % 8
+        positions.append((cut, offset, "read", offset % 2 == 0, KINDS[cut % 3]))
+    for number, command in enumerate(("confirm", "rekey", "unknown")):
+        for cut in (1, 9, 16):
+            positions.append((cut, (cut + number) % 8, command, True, KINDS[(cut + number) % 3]))
+    for cut in (1, 4, 8, 12, 16):
+        positions.append((cut, (3 * cut) % 8, "none", True, KINDS[cut % 3]))
+    return positions
+
+
+def tag_cut_cases(scenario, positions=None):
+    scenario.tag_cut = TagCut(scenario)
+    for position in tag_cut_positions() if positions is None else positions:
+        tag_cut_case(scenario, *position)
+    s = scenario.tag_cut.flagged
+    send_until(scenario, s, s.end_seq())
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.DECRYPT)
+    scenario.read_state(s.conn)
+    return scenario.tag_cut
+
+
+# ----------------------------------------------------------------------------
+# 18 Reason-1 report behind a reason-2 report, other connections between
+# ----------------------------------------------------------------------------
+
+EARLY_CONN = 100
+EARLY_SEARCH_CONN = 178
+EARLY_OTHERS = (191, 152, 113, 126)
+
+
+class EarlyReport:
+    def __init__(self, scenario):
+        rng = scenario.rng
+        self.scenario = scenario
+        self.flagged = Sender(EARLY_CONN, rng)
+        self.flagged.add_records([200])
+        scenario.setup(self.flagged)
+        self.search = Sender(EARLY_SEARCH_CONN, rng)
+        scenario.setup(self.search)
+        self.search_seq = self.search.tcp_seq
+
+        # The other connections stay in SEARCH on filler. A gap in the
+        # segments between A's and B's hides the fault, so it is taken here.
+        self.others = [Sender(conn, rng) for conn in EARLY_OTHERS]
+        self.other_seqs = []
+        for sender in self.others:
+            scenario.setup(sender)
+            seq = (sender.tcp_seq + 5000) & MASK32
+            scenario.send(sender.conn, seq, filler(rng, 8))
+            self.other_seqs.append((seq + 8) & MASK32)
+        scenario.drain()
+
+    def other(self, number, size):
+        scenario = self.scenario
+        seq = self.other_seqs[number]
+        scenario.send(self.others[number].conn, seq, filler(scenario.rng, size), gaps=[0, 0])
+        self.other_seqs[number] = (seq + size) & MASK32
+
+
+def early_report_case(scenario, others, lead, tag, kind):
+    """A's segment holds the last tag bytes of its flagged record F, the
+    implausible header at S and the five bytes of a plausible header P. The
+    segments of others follow, and then B's segment, whose header starts lead
+    bytes into it. A negative lead leaves the first bytes of B's header in an
+    earlier segment."""
+    cases = scenario.early_report
+    rng = scenario.rng
+    a = cases.flagged
+    end = nontype_flagged(scenario, a, kind)
+    a.stream += SHIFTED_HEADER[:5]
+    found = a.add_record(40)
+    a.add_records([40])
+    cut = (end - tag) & MASK32
+
+    # B enters SEARCH with a gap, before A's first segment
+    header = traffic.record_header(0x40)
+    cases.search_seq = (cases.search_seq + 5000) & MASK32
+    if lead < 0:
+        early = filler(rng, 24) + header[:-lead]
+        scenario.send(EARLY_SEARCH_CONN, cases.search_seq, early)
+        cases.search_seq = (cases.search_seq + len(early)) & MASK32
+        data = header[-lead:] + filler(rng, 11)
+    else:
+        data = filler(rng, lead) + header + filler(rng, 11)
+
+    # A's first segment ends inside F's tag, and the engine drains
+    send_until(scenario, a, (cut - 64) & MASK32)
+    seq, data_a = a.take(64)
+    scenario.send(a.conn, seq, data_a)
+    scenario.drain(4)
+
+    # the rest of the tag, S and P, then the others and B back to back
+    scenario.new_gate()
+    scenario.release()
+    seq, data_a = a.take(((found + 5) - a.stream_seq) & MASK32)
+    scenario.send(a.conn, seq, data_a, gaps=[0, 3, 1])
+    for number, size in enumerate(others):
+        cases.other(number, size)
+    scenario.send(EARLY_SEARCH_CONN, cases.search_seq, data, gaps=[0, 1] + [0] * 2)
+    cases.search_seq = (cases.search_seq + len(data)) & MASK32
+    expect_state(scenario, a.conn, engine.TRACK, found)
+    expect_state(scenario, EARLY_SEARCH_CONN, engine.TRACK)
+    scenario.settle_reports()
+
+    # PDU_SEQ at P has passed when decryption starts, so the position stays unknown
+    scenario.confirm(a, found, found)
+    assert not scenario.model.registers.error
+
+
+# Lengths of the segments of other connections between A's and B's, one or
+# two beats each
+EARLY_OTHER_SETS = ((), (8,), (16,), (8, 8), (10, 7), (16, 16), (8, 8, 8), (16, 8, 16), (8, 8, 8, 8),
+                    (16, 16, 16, 16))
+
+
+def early_report_positions():
+    """(others, lead, tag, kind) of each position, where others lists the
+    lengths of the segments between A's and B's."""
+    positions = [(others, -4, 7, 21) for others in EARLY_OTHER_SETS]
+    positions += [((10, 7), lead, 7, 21) for lead in (-3, -2, -1, 0, 3, 6)]
+    positions += [((10, 7), -4, tag, kind) for tag in range(5, 10) for kind in KINDS
+                  if (tag, kind) != (7, 21)]
+    return positions
+
+
+def early_report_cases(scenario, positions=None):
+    scenario.early_report = EarlyReport(scenario)
+    for position in early_report_positions() if positions is None else positions:
+        early_report_case(scenario, *position)
+    a = scenario.early_report.flagged
+    send_until(scenario, a, a.end_seq())
+    scenario.drain()
+    expect_state(scenario, a.conn, engine.DECRYPT)
+    return scenario.early_report
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1551,14 +2294,21 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=None,
+                        help="write only the short resync_random case with this seed")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for name in arguments.runs:
-        scenario = RUNS[name](arguments.out)
+    if arguments.seed is not None:
+        scenarios = [("resync_random", resync_random_run(arguments.out, arguments.seed))]
+    else:
+        scenarios = ((name, RUNS[name](arguments.out)) for name in arguments.runs)
+    for name, scenario in scenarios:
         counts = scenario.finish(arguments.out)
         print("%-13s %6d commands %6d beats %6d expected" % (name, counts["ops"], counts["beats"],
                                                                 counts["expected"]))
+        for window, count in getattr(scenario, "windows", {}).items():
+            print("%-13s   %6d %s" % ("", count, window))
 
 
 if __name__ == "__main__":

@@ -29,6 +29,8 @@ OP_MARK = 12
 OP_MEASURE_START = 13
 OP_MEASURE_END = 14
 OP_IRQ = 15
+OP_POP = 16
+OP_REPORTS_DONE = 17
 
 FLAG_ANY_RESPONSE = 0x01
 FLAG_EXPECT_BUSY = 0x02
@@ -197,6 +199,8 @@ class Scenario:
         self.drop_from = None
         self.checks = []
         self.command_pending = False
+        self.reports = None
+        self.offered = 0
 
     # ------------------------------------------------------------------
     # Raw command words
@@ -399,6 +403,7 @@ class Scenario:
             self.beat_words.append(pack_beat(chunk, number == len(chunks) - 1, conn, seq, gap,
                                              self.gate, pace if number == 0 else 0))
             self.model.process_beat(chunk)
+            self._note_reports(index)
             indices.append(index)
             if cut_after is not None and number == cut_after:
                 self.op(OP_RESET, cut_what, cut_length, 1, index)
@@ -425,6 +430,38 @@ class Scenario:
                 check["segments"].append(model_segment)
             self._check_streams()
 
+    # ------------------------------------------------------------------
+    # Candidate reports popped by the bench
+    # ------------------------------------------------------------------
+
+    def track_reports(self):
+        """From here on the bench pops the queue at any time and matches each
+        report against the model's reports of its connection in stream order."""
+        assert not self.model.candidates.entries and not self.model.candidates.overflow
+        self.reports = []
+        self.offered = len(self.model.candidates.offered)
+
+    def _note_reports(self, beat_index):
+        if self.reports is None:
+            return
+        offered = self.model.candidates.offered
+        for entry in offered[self.offered:]:
+            self.reports.append((entry.conn, entry.reason, entry.seq, beat_index))
+        self.offered = len(offered)
+
+    def pop_reports(self, limit=0):
+        """Reads and removes up to limit reports, or all with 0."""
+        self.op(OP_POP, limit)
+
+    def settle_reports(self):
+        """Empties the queue after a drain. Every report so far must have been read,
+        or lost to a full queue."""
+        self.drain()
+        self.pop_reports()
+        self.op(OP_REPORTS_DONE, len(self.reports))
+        self.model.candidates.entries = []
+        self.model.candidates.overflow = False
+
     def _tag_groups(self, groups, indices, latency):
         for group, index in zip(groups, indices):
             for beat in group:
@@ -448,6 +485,7 @@ class Scenario:
         self._check_streams(final=True)
         self.model.cut_segment()
         self.model.core_reset()
+        self.offered = 0
         self.epoch += 1
         if self.command_pending:
             self.model.abort_command()
@@ -529,6 +567,9 @@ class Scenario:
         write_hex(os.path.join(directory, self.name + ".beats.hex"), self.beat_words + [end_word], 48)
         words = [pack_expected(beat) for beat in self.expected] + [end_word]
         write_hex(os.path.join(directory, self.name + ".expect.hex"), words, 48)
+        if self.reports is not None:
+            words = [pack_report(*report) for report in self.reports] + [end_word]
+            write_hex(os.path.join(directory, self.name + ".reports.hex"), words, 48)
         return {"ops": len(self.ops), "beats": len(self.beat_words), "expected": len(self.expected)}
 
 
@@ -552,6 +593,10 @@ def pack_expected(beat):
             | ((beat.digest_status & 0xF) << 121) | ((beat.tag_status & 0x3) << 125)
             | (int(beat.raw) << 127) | ((beat.source & MASK32) << 128) | ((beat.epoch & 0xFFFF) << 160)
             | (int(beat.droppable) << 176) | (int(beat.latency) << 177))
+
+
+def pack_report(conn, reason, seq, beat_index):
+    return (conn & 0xFF) | ((reason & 0x3) << 8) | ((seq & MASK32) << 32) | ((beat_index & MASK32) << 64)
 
 
 def write_hex(path, words, digits):

@@ -40,6 +40,8 @@ module mullan_rxe_tb;
   localparam int OP_MEASURE_START = 13;
   localparam int OP_MEASURE_END   = 14;
   localparam int OP_IRQ           = 15;
+  localparam int OP_POP           = 16;
+  localparam int OP_REPORTS_DONE  = 17;
 
   localparam int FLAG_ANY_RESPONSE = 1;
 
@@ -50,10 +52,15 @@ module mullan_rxe_tb;
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] CMD_ADDRESS    = 12'h00C;
+  localparam logic [11:0] CAND_INFO      = 12'h018;
+  localparam logic [11:0] CAND_SEQ       = 12'h01C;
+  localparam int          QUEUE_DEPTH    = 4;
+  localparam int          CROWD_MARGIN   = 16;
 
   logic [191:0] ops      [DEPTH];
   logic [191:0] beats    [DEPTH];
   logic [191:0] expected [DEPTH];
+  logic [191:0] reports  [DEPTH];
 
   string test_name;
   string case_folder;
@@ -62,6 +69,7 @@ module mullan_rxe_tb;
   real   period_ns;
   int    expected_count;
   int    beat_count;
+  int    report_count;
 
   // ==========================================================================
   // Ports
@@ -214,6 +222,15 @@ module mullan_rxe_tb;
   int      later_latency_count;
   int      later_latency_max;
   int      later_latency_over;
+
+  bit      report_read [DEPTH];
+  int      report_next [256];
+  int      reports_popped;
+  int      reports_excused;
+  int      overflow_count;
+  bit      overflow_open;
+  int      overflow_read_cycle;
+  int      crowded_pop_cycle;
 
   // ==========================================================================
   // Reporting
@@ -1034,6 +1051,132 @@ module mullan_rxe_tb;
   endtask
 
   // ==========================================================================
+  // Candidate reports
+  // ==========================================================================
+
+  // The reports of each connection must be read in the model's order. One may
+  // be missing only when it can have met a full queue after its header or tag
+  // was accepted: CAND_INFO.overflow was read as 1 since then, or a head was
+  // removed from a full queue. A report lost just before that write has its
+  // overflow cleared by the write, so firmware never sees it.
+
+  function automatic string describe_report(int index);
+    return $sformatf("report %0d (connection %0d, reason %0d, candidate %08h, beat %0d)", index,
+                     int'(reports[index][7:0]), int'(reports[index][9:8]), reports[index][63:32],
+                     int'(reports[index][95:64]));
+  endfunction
+
+  function automatic bit report_due(int index);
+    return int'(reports[index][95:64]) < driver_index;
+  endfunction
+
+  function automatic int reports_outstanding();
+    int count;
+    count = 0;
+    for (int i = 0; i < report_count; i++)
+      if (!report_read[i] && report_due(i)) count++;
+    return count;
+  endfunction
+
+  function automatic void settle_missing(int index);
+    int due_cycle;
+    report_read[index] = 1;
+    if (!report_due(index)) begin
+      fail($sformatf("%s not read, and its beat was never accepted", describe_report(index)));
+      return;
+    end
+    due_cycle = accept_cycle[int'(reports[index][95:64])];
+    if (overflow_read_cycle >= due_cycle || crowded_pop_cycle >= due_cycle) begin
+      reports_excused++;
+      if (debug) $display("DEBUG %s lost to a full queue", describe_report(index));
+    end else begin
+      fail($sformatf("%s missing, though the queue was never full after its beat was accepted at cycle %0d",
+                     describe_report(index), due_cycle));
+    end
+  endfunction
+
+  function automatic void match_report(int conn, int reason, logic [31:0] candidate);
+    int found;
+    found = -1;
+    for (int i = report_next[conn]; i < report_count; i++) begin
+      if (!report_read[i] && int'(reports[i][7:0]) == conn && int'(reports[i][9:8]) == reason
+          && reports[i][63:32] == candidate) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("queue gave connection %0d, reason %0d, candidate %08h, which is not a later report of that connection",
+                     conn, reason, candidate));
+      return;
+    end
+    for (int i = report_next[conn]; i < found; i++)
+      if (!report_read[i] && int'(reports[i][7:0]) == conn) settle_missing(i);
+    if (!report_due(found))
+      fail($sformatf("%s read before its beat was accepted", describe_report(found)));
+    if (debug) $display("DEBUG %s read at cycle %0d", describe_report(found), cycle);
+    report_read[found] = 1;
+    report_next[conn] = found + 1;
+    reports_popped++;
+  endfunction
+
+  task automatic pop_reports(int limit);
+    logic [31:0] info;
+    logic [31:0] candidate;
+    logic [1:0] response;
+    bit complete;
+    int popped;
+    int read_cycle;
+    popped = 0;
+    if (report_count == 0) begin
+      fail("candidate reports popped, but the case has no report list");
+      return;
+    end
+    forever begin
+      read_cycle = cycle;
+      axi_read(CAND_INFO, 0, 0, 0, 0, 0, info, response, complete);
+      if (!complete || response != 0) begin
+        fail("read of CAND_INFO failed");
+        return;
+      end
+      if (info[30]) begin
+        overflow_read_cycle = read_cycle;
+        if (!overflow_open) overflow_count++;
+        overflow_open = 1;
+      end
+      if (!info[31] || (limit != 0 && popped >= limit)) return;
+      axi_read(CAND_SEQ, 0, 0, 0, 0, 0, candidate, response, complete);
+      if (!complete || response != 0) begin
+        fail("read of CAND_SEQ failed");
+        return;
+      end
+      match_report(int'(info[7:0]), int'(info[9:8]), candidate);
+      axi_write(CAND_INFO, 0, 4'hF, 0, 0, 0, 0, 0, 8, response, complete);
+      if (!complete || response != 0) begin
+        fail("write of CAND_INFO failed");
+        return;
+      end
+      // The write reaches the queue after its response, so a report accepted
+      // up to CROWD_MARGIN cycles later may still have met the full queue.
+      if (reports_outstanding() >= QUEUE_DEPTH - 1) crowded_pop_cycle = cycle + CROWD_MARGIN;
+      overflow_open = 0;
+      popped++;
+    end
+  endtask
+
+  // Every report registered before the limit must have been read or excused.
+  function automatic void settle_reports(int limit);
+    for (int i = 0; i < limit && i < report_count; i++)
+      if (!report_read[i]) settle_missing(i);
+  endfunction
+
+  function automatic void report_reports();
+    if (report_count == 0) return;
+    $display("INFO candidate reports: %0d listed, %0d read, %0d lost to a full queue, %0d overflows seen",
+             report_count, reports_popped, reports_excused, overflow_count);
+  endfunction
+
+  // ==========================================================================
   // Command sequencer
   // ==========================================================================
 
@@ -1141,6 +1284,8 @@ module mullan_rxe_tb;
         if ((irq & b[0]) != (a[0] & b[0]))
           fail($sformatf("irq is %0d, expected %0d", irq, a[0]));
       end
+      OP_POP: pop_reports(a);
+      OP_REPORTS_DONE: settle_reports(a);
       default: fail($sformatf("unknown command code %0d", code));
     endcase
   endtask
@@ -1219,6 +1364,15 @@ module mullan_rxe_tb;
     foreach (ops[i]) ops[i] = '0;
     foreach (beats[i]) beats[i] = '0;
     foreach (expected[i]) expected[i] = '0;
+    foreach (reports[i]) reports[i] = '0;
+    foreach (report_read[i]) report_read[i] = 0;
+    foreach (report_next[i]) report_next[i] = 0;
+    reports_popped = 0;
+    reports_excused = 0;
+    overflow_count = 0;
+    overflow_open = 0;
+    overflow_read_cycle = -1;
+    crowded_pop_cycle = -1;
     $readmemh({case_folder, "/", test_name, ".ops.hex"}, ops);
     $readmemh({case_folder, "/", test_name, ".beats.hex"}, beats);
     $readmemh({case_folder, "/", test_name, ".expect.hex"}, expected);
@@ -1228,6 +1382,18 @@ module mullan_rxe_tb;
     for (int i = 0; i < expected_count; i++) latency_marked += int'(expected[i][177]);
     beat_count = 0;
     while (beat_count < DEPTH && beats[beat_count][191] !== 1'b1) beat_count++;
+    // Only cases that pop the queue themselves carry a report list.
+    report_count = 0;
+    foreach (ops[i]) if (int'(ops[i][7:0]) == OP_POP) report_count = -1;
+    if (report_count < 0) begin
+      $readmemh({case_folder, "/", test_name, ".reports.hex"}, reports);
+      report_count = 0;
+      while (report_count < DEPTH && reports[report_count][191] !== 1'b1) report_count++;
+      if (report_count == DEPTH) begin
+        $display("BENCH FAIL report list of '%s' missing or unreadable", test_name);
+        $finish;
+      end
+    end
     if (expected_count == DEPTH || beat_count == DEPTH) begin
       $display("BENCH FAIL case files of '%s' missing or unreadable", test_name);
       $finish;
@@ -1263,6 +1429,7 @@ module mullan_rxe_tb;
       fail($sformatf("%0d of %0d ingress beats accepted", driver_index, beat_count));
     report_latency();
     report_commands();
+    report_reports();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH %0d beats checked in %0d cycles, %0d commands", beats_checked, cycle, index);
