@@ -38,7 +38,7 @@ include tools/views.mk
 include tools/eco.mk
 include scripts/handoff.mk scripts/rate.mk scripts/release.mk
 
-.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-early model signoff release flow-inputs \
+.PHONY: synth floorplan place gds timing ci-flow picture early test ci ci-function ci-random ci-early model signoff release flow-inputs \
         release-layout views-commit
 
 # ----------------------------------------------------------------------------
@@ -129,7 +129,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # that placement and the four-state run.
 test: ci
 
-ci: ci-function record-rate ci-flow ci-early xprop
+ci: ci-function ci-random record-rate ci-flow ci-early xprop
+
+# A short seed of the resynchronisation run, beside the long one that the
+# random run of the bench holds.
+CI_RANDOM_SEED ?= 11
+
+ci-random:
+	$(MAKE) --no-print-directory resync-random SEED=$(CI_RANDOM_SEED)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function

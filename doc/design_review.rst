@@ -205,3 +205,78 @@ interface. Each is listed below with its fix and the test that covers it.
      - The bound is stated from the last beat of that segment (interface
        section 7). The RTL keeps it unchanged.
      - ``+test=commands`` (assertion, at most 54 cycles measured)
+
+4 Release 1.1
+=============
+
+Three ways in which a connection's reports could leave their stream order
+or give a wrong candidate were found by reading the candidate queue of
+release 1.1, and directed cases and a constrained-random run of many
+connections that resynchronise at once were written for them from the
+interface. All three fail on release 1.1. The first sweeps of findings 18
+and 19 passed, and the random run first showed finding 18 when a second
+connection's header was split across its segments. The random run also
+found finding 21, and a probe of the queue gave finding 22. Each is listed below with
+its fix and the test that covers it.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - A tracker report waits behind a record whose inner type is not 23
+       and whose last tag byte decrypt has not taken. A tracker report of
+       another connection sends it into the queue at once, ahead of the
+       reason-2 report that it waits for.
+     - serious
+     - An input slot in front of the report slot. A report moves on only
+       when the report slot is free or empties, and the report slot never
+       empties while its connection's flagged record is open (specification
+       section 9.3).
+     - ``+test=resync`` (30 positions of a second connection's split
+       header; fails on release 1.1, at cycle 118791 once findings 20 and
+       21 are mended), ``make resync-random`` seed 1
+   * - 19
+     - A second tracker report comes in the cycle in which decrypt reports
+       the flagged record. The waiting report is lost without a full queue
+       and without the overflow flag.
+     - serious
+     - The new report waits in the input slot. A report is lost only when
+       both slots wait, and then with the overflow flag (interface section
+       5.4).
+     - ``+test=resync``: with four two-beat segments between the two
+       connections, release 1.1 stops on the context manager's assertion
+       of a lost report
+   * - 20
+     - An implausible header after a flagged record is split across two
+       segments. A READ in between gives the connection's earlier
+       candidate, and a CONFIRM of that candidate is accepted.
+     - serious
+     - The tracker marks such a header in the top bit of the record
+       sequence field, and the rewrite of the flagged record then writes
+       the reason-2 candidate into a context that is already in TRACK.
+     - ``+test=resync`` (13 cases), failed on release 1.1 at cycle 66159
+   * - 21
+     - A READ, REKEY or rejected command completes between the segments
+       that hold a flagged record's inner type byte and its last tag byte.
+       The record ends with tag status 1 and the connection stays in
+       DECRYPT.
+     - serious
+     - Only SETUP and TEARDOWN clear the in-flight table's flag of the
+       record.
+     - ``+test=types`` (32 positions, failed on release 1.1 at cycle
+       51920), ``make resync-random`` seeds 1, 2, 9 and 10
+   * - 22
+     - A report lost to a full queue between firmware's read of CAND_INFO
+       and its write leaves no overflow flag, since the write clears it.
+     - moderate
+     - Stated in interface section 5.4. Firmware that must not miss a
+       candidate also READs the connections that it resynchronises. The
+       RTL is unchanged.
+     - ``+test=resync`` (40 positions); a loss in the cycle of the write
+       cannot be told from one a cycle before

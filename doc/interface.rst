@@ -261,7 +261,8 @@ with that header as the candidate (reason 1). In TRACK the engine follows
 the records from the candidate by their lengths. The candidate is record 0,
 and every following header increases the count by one. An implausible
 header in TRACK sends the connection back to SEARCH from the byte after
-that header's fifth byte.
+that header's fifth byte. Like a gap, it discards the candidate and a
+pending confirm, also one that was accepted while the header was arriving.
 
 Entering TRACK pushes a report (connection, reason, TCP sequence number S of
 the candidate's first byte) into a four-entry queue that firmware reads
@@ -269,8 +270,17 @@ through CAND_INFO and CAND_SEQ. The reports of one connection enter the
 queue in the order of its byte stream. Reports of different connections
 can enter in another order when they come from bytes that are less than
 the engine's depth apart. When the queue is full the report is lost
-and CAND_INFO.overflow is set. RD_CAND_SEQ always gives the candidate of a
-connection.
+and CAND_INFO.overflow is set. One report is also lost, with the same
+flag, when a report comes while two earlier ones still wait for the
+reports of records ahead of them in their streams (records whose inner
+type was not 23 and whose last tag byte the engine has not yet checked).
+The flag is cleared
+by the write that removes the head, so a report lost between the read of
+CAND_INFO and that write leaves no trace in the flag. Firmware that must
+not miss a candidate therefore also READs the connections that it is
+resynchronising. RD_CAND_SEQ always gives the candidate of a
+connection. RD_RSEQ gives the count from the candidate once the
+candidate's own header is complete, and reads as any value before.
 
 CONFIRM, with TCP_SEQ = S and RSEQ = R, is accepted only while the
 connection is in TRACK with candidate S and no confirm is pending. Bytes keep

@@ -629,16 +629,48 @@ implausible header in DECRYPT therefore waits until decrypt has taken every
 earlier beat but an open one, which the inner type byte of the record
 before cannot lie in. If the in-flight table then holds a flagged record of
 the connection, or one whose inner type decrypt has found wrong, the header
-is read again in TRACK and the search starts after its fifth byte. While
-such a header is split across two segments, a READ finds the connection in
-TRACK with the tracker's previous candidate and without the count from the
-candidate, until the header's last byte arrives. Otherwise the search starts at its first byte, as in
-DECRYPT. After a gap the tracker enters the same waiting region, marked by
+is read again in TRACK and the search starts after its fifth byte.
+Otherwise the search starts at its first byte, as in DECRYPT.
+
+After a gap the tracker enters the same waiting region, marked by
 a header count of 7, and then searches from the gap's first byte, so that
 the reason-2 report of a record before the gap comes first. Both waits
 occur only at an implausible header or a gap, and neither holds the gate or
 the tracker's stall, so the register enables, and with them the clock gates
 of synthesis, are those of release 1.0.
+
+A tracker report passes through two slots. It enters the input slot and
+moves on to the report slot in the next cycle in which that is free or
+empties. The report slot's report enters the queue once its connection has
+no flagged record left whose last tag byte decrypt has not taken, and never
+in a cycle in which decrypt reports a record. So a tracker report of
+another connection neither sends a waiting report on early nor replaces
+it, and reports enter the queue in the order in which the tracker made
+them. A report that comes while both slots wait replaces the one in the
+input slot, which is lost, and the overflow flag is set as for a full
+queue. The queue's inputs are those of release 1.1, since only the report
+slot feeds it.
+
+The flag of a record whose inner type decrypt has found wrong lives in the
+connection's entry of the in-flight table, which it keeps alive between
+segments. Only SETUP and TEARDOWN, which discard a partial record, clear
+it. READ, REKEY and a rejected command leave it, so a record whose tag
+ends in a later segment than its inner type byte is reported whatever
+command completes in between.
+
+The rewrite after a flagged record changes a context that is still in
+DECRYPT. A context that the tracker has already set to TRACK at such a
+header keeps its state, which is right once the search has found a new
+candidate. While the header itself is split across two segments, though,
+the tracker's TRACK carries no candidate of its own. The tracker therefore
+sets the top bit of the record sequence field when it reads such a header
+again in TRACK, and keeps it until the header's fifth byte sends the
+connection to SEARCH. A rewrite that finds TRACK with this bit set and no
+confirm pending writes the reason-2 candidate alone. In the window a READ
+then gives TRACK with that candidate, and a CONFIRM of it is accepted and
+then discarded with the header ("Mullan-RXE interface", section 5.4). The count from
+the candidate reads as a value with the top bit set until the header is
+complete, since a reason-2 candidate is counted only from its own header.
 
 9.4 Tag that ends in a later segment
 ------------------------------------
@@ -892,6 +924,23 @@ beat FIFO, adds no register and removes one. Its synthesis gives 68,903
 cells and the same 653 inferred clock gates, over the same 12,602 register
 bits, as release 1.0. Release 1.1
 carries it into the layout of release 1.0 by a functional ECO.
+
+A fourth change followed release 1.1, with its reasons from failing tests.
+New directed cases and a constrained-random run of many connections that
+resynchronise at once found three faults (section 9.3). A READ while an
+implausible header after a flagged record was split across two segments
+gave an earlier candidate, and a CONFIRM of that candidate was accepted.
+A READ, REKEY or rejected command between the segments that hold a flagged
+record's inner type byte and its last tag byte cleared the record's flag,
+so that its end was reported as application data. A tracker report of a
+second connection sent a waiting report into the queue ahead of the
+reason-2 report that it waited for. The change touches the tracker in one
+register input and the context manager, and adds the 41 registers of the
+input slot in front of the report slot. Its synthesis gives 68,060 cells
+and 14,227 registers. The 653 clock gates of release 1.1 stay, with the
+same registers behind them, and synthesis adds two, for the input slot.
+Release 1.2 carries the change into the layout of release 1.1 by a second
+functional ECO (section 11.5).
 
 11.2 Macro row
 --------------

@@ -374,6 +374,9 @@ module mrx_context #(
   logic        report_q;
   logic [7:0]  report_conn_q;
   logic [31:0] report_seq_q;
+  logic        report_in_q;
+  logic [7:0]  report_in_conn_q;
+  logic [31:0] report_in_seq_q;
   logic        queue_push;
   logic [7:0]  queue_push_conn;
   logic [1:0]  queue_push_reason;
@@ -381,34 +384,50 @@ module mrx_context #(
   logic        queue_full;
   logic        queue_empty;
 
-  // A tracker report waits while its connection has a record whose inner
-  // type decrypt found wrong and whose last tag byte it has not taken yet,
-  // since that record's report comes first. A record report from decrypt
-  // also goes ahead of a tracker report in the same cycle. A second tracker
-  // report sends a waiting one on at once.
+  // A tracker report first enters the input slot and moves on to the
+  // report slot as soon as that is free or is emptied in the same cycle.
+  // The report slot's report waits while its connection has a record
+  // whose inner type decrypt found wrong and whose last tag byte it has
+  // not taken yet, since that record's report comes first, and it gives
+  // way to a record report from decrypt. A report that comes while both
+  // slots wait replaces the one in the input slot, which is lost and sets
+  // the overflow flag, as for a full queue.
   logic [TABLE_ENTRIES-1:0] report_hit;
   logic                     report_blocked;
   logic                     report_push;
+  logic                     report_move;
+  logic                     report_lost;
 
   for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_report
     assign report_hit[entry] = entry_valid[entry] & (entry_conn[entry] == report_conn_q);
   end
 
   assign report_blocked = |(report_hit & entry_bad);
-  assign report_push = report_q & ~flag_post & (~report_blocked | report_valid);
+  assign report_push = report_q & ~flag_post & ~report_blocked;
+  assign report_move = report_in_q & (~report_q | report_push);
+  assign report_lost = report_valid & report_in_q & ~report_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      report_in_q <= 1'b0;
       report_q <= 1'b0;
     end else begin
-      report_q <= report_valid | (report_q & ~report_push);
+      report_in_q <= report_valid | (report_in_q & ~report_move);
+      report_q <= report_move | (report_q & ~report_push);
     end
   end
 
   always_ff @(posedge clk) begin
     if (report_valid) begin
-      report_conn_q <= report_conn;
-      report_seq_q <= report_seq;
+      report_in_conn_q <= report_conn;
+      report_in_seq_q <= report_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_move) begin
+      report_conn_q <= report_in_conn_q;
+      report_seq_q <= report_in_seq_q;
     end
   end
 
@@ -418,13 +437,6 @@ module mrx_context #(
   assign queue_push_conn = flag_post ? flag_conn : report_conn_q;
   assign queue_push_reason = flag_post ? 2'd2 : 2'd1;
   assign queue_push_seq = flag_post ? flag_post_seq : report_seq_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(report_valid && report_q && flag_post))
-        else $error("mrx_context: tracker report lost behind a record report");
-    end
-  end
 
   mrx_fifo #(
     .WIDTH (42),
@@ -445,7 +457,7 @@ module mrx_context #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_overflow <= 1'b0;
-    end else if (queue_push && queue_full && !cand_pop) begin
+    end else if ((queue_push && queue_full && !cand_pop) || report_lost) begin
       cand_overflow <= 1'b1;
     end else if (cand_pop) begin
       cand_overflow <= 1'b0;
@@ -730,8 +742,12 @@ module mrx_context #(
           sequence_state <= SeqWrite;
           work_error <= 1'b0;
           if (working_update) begin
+            // A connection that the tracker already holds in TRACK at the
+            // header after the flagged record takes only the candidate.
             if (record_state == StateDecrypt) begin
               pending_write <= 5'b11100;
+            end else if (record_state == StateTrack && record1_q[63] && !record_confirm) begin
+              pending_write <= 5'b00100;
             end else begin
               pending_write <= 5'b00000;
             end
@@ -781,7 +797,10 @@ module mrx_context #(
   end
 
   assign clear_update = (sequence_state == SeqFinish) & working_update;
-  assign clear_work_flags = (sequence_state == SeqFinish) & ~working_update;
+  // Only SETUP and TEARDOWN discard a partial record. READ, REKEY and a
+  // rejected command must keep the flag of a record whose tag ends in a
+  // later segment, or its end is reported as application data.
+  assign clear_work_flags = (sequence_state == SeqFinish) & ((work_opcode == OpSetup) | (work_opcode == OpTeardown));
   assign cmd_error = work_error;
   assign core_reset = sweeping;
 
