@@ -257,8 +257,9 @@ its fix and the test that covers it.
        segments. A READ in between gives the connection's earlier
        candidate, and a CONFIRM of that candidate is accepted.
      - serious
-     - The tracker marks such a header in the top bit of the record
-       sequence field, and the rewrite of the flagged record then writes
+     - Each entry of the in-flight table records whether the tracker has
+       reported a candidate of its connection since the inner type was
+       found wrong. Without one, the rewrite of the flagged record writes
        the reason-2 candidate into a context that is already in TRACK.
      - ``+test=resync`` (13 cases), failed on release 1.1 at cycle 66159
    * - 21

@@ -662,15 +662,17 @@ The rewrite after a flagged record changes a context that is still in
 DECRYPT. A context that the tracker has already set to TRACK at such a
 header keeps its state, which is right once the search has found a new
 candidate. While the header itself is split across two segments, though,
-the tracker's TRACK carries no candidate of its own. The tracker therefore
-sets the top bit of the record sequence field when it reads such a header
-again in TRACK, and keeps it until the header's fifth byte sends the
-connection to SEARCH. A rewrite that finds TRACK with this bit set and no
-confirm pending writes the reason-2 candidate alone. In the window a READ
-then gives TRACK with that candidate, and a CONFIRM of it is accepted and
-then discarded with the header ("Mullan-RXE interface", section 5.4). The count from
-the candidate reads as a value with the top bit set until the header is
-complete, since a reason-2 candidate is counted only from its own header.
+the tracker's TRACK carries no candidate of its own. Each entry of the
+in-flight table therefore records whether the tracker has reported a
+candidate of its connection since decrypt found the inner type wrong. A
+rewrite that finds TRACK with no such report and no confirm pending writes
+the reason-2 candidate alone. In the window a READ then gives TRACK with
+that candidate, and a CONFIRM of it is accepted and then discarded with
+the header ("Mullan-RXE interface", section 5.4). The count from the
+candidate has no value until the header is complete, since a reason-2
+candidate is counted only from its own header. The tracker is not
+changed, because its state and record fields end paths with 18 to 39 ps
+of slack at SS in release 1.1's layout (section 11.5).
 
 9.4 Tag that ends in a later segment
 ------------------------------------
@@ -934,11 +936,12 @@ A READ, REKEY or rejected command between the segments that hold a flagged
 record's inner type byte and its last tag byte cleared the record's flag,
 so that its end was reported as application data. A tracker report of a
 second connection sent a waiting report into the queue ahead of the
-reason-2 report that it waited for. The change touches the tracker in one
-register input and the context manager, and adds the 41 registers of the
-input slot in front of the report slot. Its synthesis gives 68,060 cells
-and 14,227 registers. The 653 clock gates of release 1.1 stay, with the
-same registers behind them, and synthesis adds two, for the input slot.
+reason-2 report that it waited for. The change touches only the context
+manager, and adds the 41 registers of the input slot in front of the
+report slot and a flag for each of the eight entries of the in-flight
+table. Its synthesis gives 67,781 cells and 14,235 registers. The 653
+clock gates of release 1.1 stay, with the same registers behind them, and
+synthesis adds two, for the input slot.
 Release 1.2 carries the change into the layout of release 1.1 by a second
 functional ECO (section 11.5).
 
@@ -1084,6 +1087,63 @@ state of its tied inputs, as given below.
 
 Against the idle power of 3.00 mW at SS (section 14) the spares add 0.09%,
 and idle stays at 13.1% of full load, within the limit of 15%.
+
+11.5 Second ECO
+---------------
+
+Release 1.2 is an ECO on the routed layout of release 1.1. A change in the
+metal layers alone would keep every cell of release 1.1 in its place and
+build the fix from the spare clusters of section 11.4. The fix of section
+11.1 needs the following, which decides against it.
+
+.. table:: What the fix needs against the spares
+
+   ============================= ================================ ===============================
+   part                          needs                            spares within reach
+   ============================= ================================ ===============================
+   input slot of the reports     41 flops, and two clock gates or 12 flops within 11 um of the
+                                 a hold multiplexer for each of   report registers, 29 within
+                                 40 data bits                     25 um, no clock gate
+   report slot and queue         new enables of two clock gates   9 logic cells a cluster
+                                 and a push without the second
+                                 report's bypass
+   flag of a flagged record      a new clear term, a decode of    2 to 4 clusters within 11 um
+                                 SETUP or TEARDOWN                of each flag register
+   found flag of an entry        8 flops, and 8 comparators of    5 clusters, so 5 flops, within
+                                 the tracker's report connection  11 um of the eight entries'
+                                 against the entries              flag registers
+   ============================= ================================ ===============================
+
+The report registers (``u_context/report_q``, ``report_conn_q``,
+``report_seq_q``) stand within x 98.3 to 111.8 um and y 51.6 to 75.6 um of
+release 1.1's layout. The clusters within 50 um hold 76 flops, enough in
+number, but a flop 25 to 50 um away costs 23 to 48 ps of wire at SS in each
+direction (section 11.4), and the clusters have no clock gate, so the 40
+data bits would need a hold multiplexer each, an AO22 and an inverter, from
+the same clusters.
+
+The tracker would have been the cheaper place for the mark of a split
+header: one bit of the record sequence field, set where the tracker reads
+such a header again in TRACK. The branch that sets it shows in release
+1.1's netlist only at the D inputs of the tracker's state register, whose
+slack at SS is 18.5 ps for ``state[0]`` in release 1.1's layout (OpenSTA
+with its final SPEF). Two gates decode it and an AO22 joins it to
+``rseq[63]``, three gate delays, each longer than the 20 ps of section
+11.4, and ``rseq[63]`` stands 57.6 um (straight line) from the state
+register, more than 50 ps of wire. A functional ECO of that version, which
+rebuilt the cone of ``rseq[63]`` from the new synthesis, still missed
+setup by 33.9 ps at SS after the repair at placement, on the path from
+``rseq[5]`` through the increment to ``rseq[63]``. The mark therefore lives in the context
+manager, whose paths have more slack.
+
+Release 1.2 is therefore a functional ECO, made as release 1.1's was: the
+cones that differ are patched into the routed database, new cells take
+free sites with every existing cell locked, and only new cells and nets
+are repaired and routed. The input slot's flops join the scan chains next
+to flops of their clock leaf, and its two clock gates and its valid flop
+join existing leaves of the tree, those of the nearest existing gate and
+register of the context manager. No spare cell is used, so the spare list of release
+1.1 stands.
 
 12 Clock tree and gating
 ========================

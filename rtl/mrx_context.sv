@@ -232,6 +232,7 @@ module mrx_context #(
   logic [5:0]               entry_count [TABLE_ENTRIES];
   logic [TABLE_ENTRIES-1:0] entry_bad;
   logic [TABLE_ENTRIES-1:0] entry_override;
+  logic [TABLE_ENTRIES-1:0] entry_found;
   logic [31:0]              entry_seq [TABLE_ENTRIES];
   logic [15:0]              entry_rseq [TABLE_ENTRIES];
 
@@ -240,6 +241,7 @@ module mrx_context #(
   logic [TABLE_ENTRIES-1:0] flag_hit;
   logic [TABLE_ENTRIES-1:0] work_hit;
   logic [TABLE_ENTRIES-1:0] track_hit;
+  logic [TABLE_ENTRIES-1:0] found_hit;
   logic [TABLE_ENTRIES-1:0] free_entry;
   logic [TABLE_ENTRIES-1:0] allocate;
   logic [TABLE_ENTRIES-1:0] update_ready;
@@ -254,6 +256,7 @@ module mrx_context #(
     assign flag_hit[entry] = entry_valid[entry] & (entry_conn[entry] == flag_conn);
     assign work_hit[entry] = entry_valid[entry] & (entry_conn[entry] == work_conn);
     assign track_hit[entry] = entry_valid[entry] & (entry_conn[entry] == track_conn);
+    assign found_hit[entry] = entry_valid[entry] & (entry_conn[entry] == report_conn);
     assign update_ready[entry] = entry_valid[entry] & entry_override[entry] & (entry_count[entry] == '0);
   end
 
@@ -300,6 +303,7 @@ module mrx_context #(
         entry_valid[entry] <= 1'b0;
         entry_bad[entry] <= 1'b0;
         entry_override[entry] <= 1'b0;
+        entry_found[entry] <= 1'b0;
         entry_count[entry] <= '0;
       end else begin
         if (allocate[entry]) begin
@@ -326,6 +330,15 @@ module mrx_context #(
           entry_bad[entry] <= 1'b1;
         end else if (clear_work_flags && work_hit[entry]) begin
           entry_bad[entry] <= 1'b0;
+        end
+
+        // a tracker report of the connection since decrypt found the type wrong
+        if (allocate[entry]) begin
+          entry_found[entry] <= 1'b0;
+        end else if (report_valid && found_hit[entry]) begin
+          entry_found[entry] <= 1'b1;
+        end else if (flag_hit[entry] && flag_set_bad) begin
+          entry_found[entry] <= 1'b0;
         end
 
         if (allocate[entry]) begin
@@ -742,11 +755,13 @@ module mrx_context #(
           sequence_state <= SeqWrite;
           work_error <= 1'b0;
           if (working_update) begin
-            // A connection that the tracker already holds in TRACK at the
-            // header after the flagged record takes only the candidate.
+            // The tracker sets TRACK without a candidate of its own when it
+            // reads the header after the flagged record again and that header
+            // is split across segments. With no tracker report since, the
+            // context takes the reason-2 candidate alone.
             if (record_state == StateDecrypt) begin
               pending_write <= 5'b11100;
-            end else if (record_state == StateTrack && record1_q[63] && !record_confirm) begin
+            end else if (record_state == StateTrack && !entry_found[work_entry] && !record_confirm) begin
               pending_write <= 5'b00100;
             end else begin
               pending_write <= 5'b00000;

@@ -469,12 +469,9 @@ module mrx_record (
                 // An earlier record was not application data, so the
                 // connection is in TRACK from the header after it. The
                 // header is read again in TRACK, and the search starts
-                // after its fifth byte. The top bit of rseq marks the
-                // header until it is complete, because the context's update
-                // of the flagged record must then still set the candidate.
+                // after its fifth byte.
                 next_state = StateTrack;
                 next_aux = aux;
-                next_rseq[63] = 1'b1;
               end
             end else begin
               region_class = fill(pointer, pointer + header_take, ClassHeader);
