@@ -528,6 +528,11 @@ def resync(directory):
     # a reason-1 report behind a reason-2 report, with segments of other
     # connections and a split header of a connection in SEARCH behind them
     early_report_cases(scenario)
+
+    # the split window cases and case 1 once in each place of the in-flight table
+    hold = PlaceHold(scenario)
+    place_split_cases(scenario, hold)
+    place_early_cases(scenario, hold)
     return scenario
 
 
@@ -955,6 +960,9 @@ def types(directory):
 
     # READ and other commands while a flagged record's tag is open
     tag_cut_cases(scenario)
+
+    # a READ inside the open tag, once in each place of the in-flight table
+    place_tag_cut_cases(scenario, PlaceHold(scenario))
     return scenario
 
 
@@ -1639,7 +1647,7 @@ def held_report_sweep(scenario, conn_a, conn_b, kind, idles):
         expect_state(scenario, a.conn, engine.DECRYPT)
 
 
-def split_window(scenario, conn, kind, split, confirm_first, confirm_gap=True):
+def split_window(scenario, conn, kind, split, confirm_first, confirm_gap=True, hold=None, place=0):
     """An implausible header after a flagged record, its first split bytes at
     the end of a segment. READ and CONFIRM are given between the segments."""
     rng = scenario.rng
@@ -1656,17 +1664,24 @@ def split_window(scenario, conn, kind, split, confirm_first, confirm_gap=True):
     scenario.settle_reports()
     previous, _ = confirm_with_pdu(scenario, s)
     s.add_records([120])
+    flagged = s.end_seq()
     bad = nontype_flagged(scenario, s, kind)
     s.stream += SHIFTED_HEADER + filler(rng, 64)
     found = s.add_record(250)
     s.add_records([300, 200])
 
+    if hold is not None:
+        send_until(scenario, s, flagged)
+        scenario.drain()
+        hold.enter(place)
     if split % 2:
         send_until(scenario, s, (bad + split) & MASK32)
     else:
         send_until(scenario, s, bad)
         if split:
             send_until(scenario, s, (bad + split) & MASK32)
+    if hold is not None:
+        hold.leave()
     scenario.drain()
     expect_state(scenario, s.conn, engine.TRACK, bad)
     scenario.read_state(s.conn)
@@ -2075,7 +2090,7 @@ class TagCut:
         self.scenario.send(sender.conn, seq, data)
 
 
-def tag_cut_case(scenario, cut, offset, command, spread, kind):
+def tag_cut_case(scenario, cut, offset, command, spread, kind, hold=None, place=0):
     """The first segment starts 16 + offset bytes before the flagged record's
     type byte and ends after cut of its 17 type and tag bytes. A command on
     the connection, and segments of other connections, come before the rest."""
@@ -2093,10 +2108,15 @@ def tag_cut_case(scenario, cut, offset, command, spread, kind):
 
     send_until(scenario, s, first)
     scenario.drain(4)
-    scenario.new_gate()
-    scenario.release()
+    if hold is None:
+        scenario.new_gate()
+        scenario.release()
+    else:
+        hold.enter(place)
     seq, data = s.take(16 + offset + cut)
     scenario.send(s.conn, seq, data)
+    if hold is not None:
+        hold.leave()
     if spread:
         cases.other(position, rng.randint(1, 16))
 
@@ -2193,7 +2213,7 @@ class EarlyReport:
         self.other_seqs[number] = (seq + size) & MASK32
 
 
-def early_report_case(scenario, others, lead, tag, kind):
+def early_report_case(scenario, others, lead, tag, kind, hold=None, place=0):
     """A's segment holds the last tag bytes of its flagged record F, the
     implausible header at S and the five bytes of a plausible header P. The
     segments of others follow, and then B's segment, whose header starts lead
@@ -2221,8 +2241,13 @@ def early_report_case(scenario, others, lead, tag, kind):
 
     # A's first segment ends inside F's tag, and the engine drains
     send_until(scenario, a, (cut - 64) & MASK32)
+    if hold is not None:
+        scenario.drain()
+        hold.enter(place)
     seq, data_a = a.take(64)
     scenario.send(a.conn, seq, data_a)
+    if hold is not None:
+        hold.leave()
     scenario.drain(4)
 
     # the rest of the tag, S and P, then the others and B back to back
@@ -2268,6 +2293,86 @@ def early_report_cases(scenario, positions=None):
     scenario.drain()
     expect_state(scenario, a.conn, engine.DECRYPT)
     return scenario.early_report
+
+
+# ----------------------------------------------------------------------------
+# 19 Cases 1 and 3 in every place of the in-flight table
+# ----------------------------------------------------------------------------
+
+PLACES = 8
+PLACE_CONNS = tuple(range(200, 207))
+PLACE_SPLIT_CONN = 210
+PLACE_CUTS = (1, 9, 16, 4, 12, 8, 2, 15)
+
+
+class PlaceHold:
+    """Fills the lowest places of the in-flight table with one-beat segments
+    of connections in SEARCH, so that the next connection to enter takes the
+    place after them."""
+
+    def __init__(self, scenario):
+        rng = scenario.rng
+        self.scenario = scenario
+        self.seqs = []
+        for conn in PLACE_CONNS:
+            sender = Sender(conn, rng)
+            scenario.setup(sender)
+            seq = (sender.tcp_seq + 5000) & MASK32
+            scenario.send(conn, seq, filler(rng, 8))
+            self.seqs.append((seq + 8) & MASK32)
+        scenario.drain()
+        self.first = None
+
+    def enter(self, place):
+        scenario = self.scenario
+        scenario.new_gate()
+        scenario.tready(TREADY_LOW)
+        scenario.release()
+        for number in range(place):
+            scenario.send(PLACE_CONNS[number], self.seqs[number], filler(scenario.rng, 8))
+            self.seqs[number] = (self.seqs[number] + 8) & MASK32
+        self.first = len(scenario.beat_words)
+
+    def leave(self):
+        # Egress stays stalled until the connection's first beat is in, so no
+        # filler segment can have left the table before it. Waiting for all
+        # of its beats would stall, because ingress fills up.
+        scenario = self.scenario
+        assert len(scenario.beat_words) > self.first
+        scenario.op(OP_WAIT_BEAT, self.first)
+        scenario.wait(8)
+        scenario.tready(TREADY_HIGH)
+
+
+def place_split_cases(scenario, hold):
+    conn = PLACE_SPLIT_CONN
+    for confirm_first in (False, True):
+        for place in range(PLACES):
+            split = 1 + (place + 2 * confirm_first) % 4
+            kind = KINDS[(place + confirm_first) % 3]
+            split_window(scenario, conn, kind, split, confirm_first=confirm_first, confirm_gap=False,
+                         hold=hold, place=place)
+            conn += 1
+
+
+def place_early_cases(scenario, hold):
+    scenario.early_report.flagged.add_records([100])
+    for place in range(PLACES):
+        early_report_case(scenario, (10, 7), -4, 7, KINDS[place % 3], hold=hold, place=place)
+    a = scenario.early_report.flagged
+    send_until(scenario, a, a.end_seq())
+    scenario.drain()
+    expect_state(scenario, a.conn, engine.DECRYPT)
+
+
+def place_tag_cut_cases(scenario, hold):
+    for place, cut in enumerate(PLACE_CUTS):
+        tag_cut_case(scenario, cut, (5 * cut) % 8, "read", False, KINDS[place % 3], hold=hold, place=place)
+    s = scenario.tag_cut.flagged
+    send_until(scenario, s, s.end_seq())
+    scenario.drain()
+    expect_state(scenario, s.conn, engine.DECRYPT)
+    scenario.read_state(s.conn)
 
 
 # ----------------------------------------------------------------------------
