@@ -648,15 +648,18 @@ another connection neither sends a waiting report on early nor replaces
 it, and reports enter the queue in the order in which the tracker made
 them. A report that comes while both slots wait replaces the one in the
 input slot, which is lost, and the overflow flag is set as for a full
-queue. The queue's inputs are those of release 1.1, since only the report
-slot feeds it.
+queue. The report slot and its comparators against the in-flight table
+are those of release 1.1, and the input slot has none.
 
 The flag of a record whose inner type decrypt has found wrong lives in the
 connection's entry of the in-flight table, which it keeps alive between
 segments. Only SETUP and TEARDOWN, which discard a partial record, clear
 it. READ, REKEY and a rejected command leave it, so a record whose tag
 ends in a later segment than its inner type byte is reported whatever
-command completes in between.
+command completes in between. The clear is registered from the
+sequencer's write state, to keep it off the flags' paths from decrypt. It
+may clear the flags during the writes already, since the command holds its
+connection's segments at the gate.
 
 The rewrite after a flagged record changes a context that is still in
 DECRYPT. A context that the tracker has already set to TRACK at such a
@@ -670,9 +673,12 @@ the reason-2 candidate alone. In the window a READ then gives TRACK with
 that candidate, and a CONFIRM of it is accepted and then discarded with
 the header ("Mullan-RXE interface", section 5.4). The count from the
 candidate has no value until the header is complete, since a reason-2
-candidate is counted only from its own header. The tracker is not
-changed, because its state and record fields end paths with 18 to 39 ps
-of slack at SS in release 1.1's layout (section 11.5).
+candidate is counted only from its own header. The entry's record of a
+report is taken from the flags of the previous cycle (set while the entry
+holds a flagged record or waits for the rewrite), which keeps decrypt's
+late flag inputs off it. The tracker is not changed, because its state and
+record fields end paths with 18 to 39 ps of slack at SS in release 1.1's
+layout (section 11.5).
 
 9.4 Tag that ends in a later segment
 ------------------------------------
@@ -937,11 +943,11 @@ record's inner type byte and its last tag byte cleared the record's flag,
 so that its end was reported as application data. A tracker report of a
 second connection sent a waiting report into the queue ahead of the
 reason-2 report that it waited for. The change touches only the context
-manager, and adds the 41 registers of the input slot in front of the
-report slot and a flag for each of the eight entries of the in-flight
-table. Its synthesis gives 67,781 cells and 14,235 registers. The 653
-clock gates of release 1.1 stay, with the same registers behind them, and
-synthesis adds two, for the input slot.
+manager. It adds 50 registers: the 41 of the input slot in front of the
+report slot, a flag for each of the eight entries of the in-flight table,
+and the registered clear of the flags. Its synthesis gives 67,956 cells
+and 14,236 registers. The 653 clock gates of release 1.1 stay, with the
+same registers behind them, and synthesis adds two, for the input slot.
 Release 1.2 carries the change into the layout of release 1.1 by a second
 functional ECO (section 11.5).
 
@@ -1104,11 +1110,12 @@ build the fix from the spare clusters of section 11.4. The fix of section
    input slot of the reports     41 flops, and two clock gates or 12 flops within 11 um of the
                                  a hold multiplexer for each of   report registers, 29 within
                                  40 data bits                     25 um, no clock gate
-   report slot and queue         new enables of two clock gates   9 logic cells a cluster
-                                 and a push without the second
-                                 report's bypass
-   flag of a flagged record      a new clear term, a decode of    2 to 4 clusters within 11 um
-                                 SETUP or TEARDOWN                of each flag register
+   report slot and queue         a push without the second        9 logic cells a cluster
+                                 report's bypass, new enables of
+                                 two clock gates
+   flag of a flagged record      a registered clear term, from a  2 to 4 clusters within 11 um
+                                 decode of SETUP or TEARDOWN      of each flag register, one
+                                                                  flop each
    found flag of an entry        8 flops, and 8 comparators of    5 clusters, so 5 flops, within
                                  the tracker's report connection  11 um of the eight entries'
                                  against the entries              flag registers

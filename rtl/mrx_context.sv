@@ -332,14 +332,11 @@ module mrx_context #(
           entry_bad[entry] <= 1'b0;
         end
 
-        // a tracker report of the connection since decrypt found the type wrong
-        if (allocate[entry]) begin
-          entry_found[entry] <= 1'b0;
-        end else if (report_valid && found_hit[entry]) begin
-          entry_found[entry] <= 1'b1;
-        end else if (flag_hit[entry] && flag_set_bad) begin
-          entry_found[entry] <= 1'b0;
-        end
+        // A tracker report of the connection while a record of it is
+        // flagged or waits for its rewrite. The flags of the last cycle
+        // serve, which keeps decrypt's late flag inputs off this register.
+        entry_found[entry] <= (entry_bad[entry] | entry_override[entry])
+                            & (entry_found[entry] | (report_valid & found_hit[entry]));
 
         if (allocate[entry]) begin
           entry_override[entry] <= 1'b0;
@@ -814,8 +811,22 @@ module mrx_context #(
   assign clear_update = (sequence_state == SeqFinish) & working_update;
   // Only SETUP and TEARDOWN discard a partial record. READ, REKEY and a
   // rejected command must keep the flag of a record whose tag ends in a
-  // later segment, or its end is reported as application data.
-  assign clear_work_flags = (sequence_state == SeqFinish) & ((work_opcode == OpSetup) | (work_opcode == OpTeardown));
+  // later segment, or its end is reported as application data. The term
+  // is registered from the write state, to keep it off the flags' paths
+  // from decrypt. It may clear the flags during the writes already, since
+  // the command holds its connection's segments at the gate.
+  logic clear_flags_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_flags_q <= 1'b0;
+    end else begin
+      clear_flags_q <= (sequence_state == SeqWrite) & ~working_update
+                     & ((work_opcode == OpSetup) | (work_opcode == OpTeardown));
+    end
+  end
+
+  assign clear_work_flags = clear_flags_q;
   assign cmd_error = work_error;
   assign core_reset = sweeping;
 
