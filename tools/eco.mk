@@ -71,6 +71,11 @@ ECO_BASE_NETLIST       ?= build/release-1.0/synth/$(TOP).v
 ECO_FUNCTIONAL_VARIANT ?= eco_functional
 ECO_START_DEF          ?= build/eco/start/6_final.def
 
+# The round repairs new logic at placement to this many ps above the
+# setup margin. Routed and extracted, release 1.2's queue paths read about
+# 125 ps worse than estimated, where release 1.1's read 16 ps worse.
+ECO_SETUP_GUARD ?= 60
+
 ECO_FUNCTIONAL_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO_FUNCTIONAL_VARIANT)
 ECO_FUNCTIONAL_LOGS    := $(FLOW_DIR)/logs/asap7/$(TOP)/$(ECO_FUNCTIONAL_VARIANT)
 ECO_FUNCTIONAL_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(ECO_FUNCTIONAL_VARIANT)
@@ -87,8 +92,13 @@ eco_functional_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The sweep over all points ends with exit 2 when some differ.
 # Registers must pair one to one, so each register that the change removes
 # gets a stand-in in the copy of the new netlist, of the same cell and
-# clock, with its data pin on its own output. Its state stays free on both
-# sides, and its own point differs and is dropped from the list.
+# clock, with its data pin on its own output, and each register or clock
+# gate that it adds gets one in the copy of the base. A register's state
+# stays free on both sides, and the stand-ins' own points differ and are
+# dropped from the list. Clock gates are paired by their sinks first and
+# the new netlist's gates renamed after their partners (new.v of the stage),
+# because synthesis numbers its gates in order and an added gate can take
+# an existing gate's name.
 eco_compare_job = printf '%s\n' \
 	"input_paths: [in/base.v, in/new.v]" \
 	"verilog_design1_top: '$(TOP)'" \
@@ -118,34 +128,39 @@ eco-functional: $(NETLIST)
 	  cp $(ECO_BASE_RESULTS)/$$file $(ECO_FUNCTIONAL_RESULTS)/$$file || exit 1; \
 	done
 	@date -u +'step  start %H:%M:%S'
-	cp $(ECO_BASE_NETLIST) $(ECO_COMPARE_DIR)/in/base.v
 	$(PYTHON) scripts/eco_standins.py --base $(ECO_BASE_NETLIST) --new $(NETLIST) --liberty $(LAYOUT_LIBS) \
-	  --out $(ECO_COMPARE_DIR)/in/new.v --removed $(ECO_FUNCTIONAL_DIR)/removed_registers.txt \
+	  --renamed $(ECO_FUNCTIONAL_DIR)/new.v --base-out $(ECO_COMPARE_DIR)/in/base.v --out $(ECO_COMPARE_DIR)/in/new.v \
+	  --removed $(ECO_FUNCTIONAL_DIR)/removed_registers.txt --added $(ECO_FUNCTIONAL_DIR)/added.txt \
 	  > $(ECO_FUNCTIONAL_DIR)/standins.log 2>&1 || { cat $(ECO_FUNCTIONAL_DIR)/standins.log; echo "FAIL  stand-ins"; exit 1; }
-	@cat $(ECO_FUNCTIONAL_DIR)/standins.log
+	@grep -v -E '^eco_standins: .* (added|removed), stand-in' $(ECO_FUNCTIONAL_DIR)/standins.log
+	@grep -c -E '^eco_standins: .* (added|removed), stand-in' $(ECO_FUNCTIONAL_DIR)/standins.log | sed 's/^/stand-ins written: /'
 	$(call eco_compare_job,$(ECO_COMPARE_DIR)/job.yaml)
 	cd $(ECO_COMPARE_DIR) && { $(EQCHECK) --config job.yaml > compare.log 2>&1; status=$$?; \
 	  test $$status -le 2 || { tail -n 20 compare.log; echo "FAIL  netlist comparison ended with $$status"; exit 1; }; }
 	$(PYTHON) tools/eco_points.py $(ECO_COMPARE_DIR)/report.json $(ECO_FUNCTIONAL_DIR)/differing.txt \
-	  $(ECO_FUNCTIONAL_DIR)/removed_registers.txt
+	  $(ECO_FUNCTIONAL_DIR)/removed_registers.txt $(ECO_FUNCTIONAL_DIR)/added.txt
 	@date -u +'step  netlist comparison ended %H:%M:%S'
 	/usr/bin/time -f 'patch %e s, peak %M kB' -o $(ECO_FUNCTIONAL_DIR)/patch.time \
-	  $(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(NETLIST) \
+	  $(PYTHON) scripts/eco_patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_FUNCTIONAL_DIR)/new.v \
 	  --routed $(ECO_BASE_RESULTS)/6_final.v --liberty $(LAYOUT_LIBS) \
 	  --differing $(ECO_FUNCTIONAL_DIR)/differing.txt --sat '$(EQCHECK) sat' --work $(ECO_FUNCTIONAL_DIR) \
 	  --patch $(ECO_FUNCTIONAL_DIR)/patch.txt --summary $(ECO_FUNCTIONAL_DIR)/patch.json \
 	  > $(ECO_FUNCTIONAL_DIR)/patch.log 2>&1 || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/patch.log; echo "FAIL  patch"; exit 1; }
 	@grep -E '^eco_patch: [0-9]' $(ECO_FUNCTIONAL_DIR)/patch.log
-	mkdir -p $(ECO_FUNCTIONAL_REPORTS)
-	$(PYTHON) scripts/eco_scan_chains.py --chains $(subst /results/,/reports/,$(ECO_BASE_RESULTS))/scan_chains.txt \
-	  --summary $(ECO_FUNCTIONAL_DIR)/patch.json --out $(ECO_FUNCTIONAL_REPORTS)/scan_chains.txt
+	$(PYTHON) scripts/eco_frozen_except.py --summary $(ECO_FUNCTIONAL_DIR)/patch.json \
+	  > $(ECO_FUNCTIONAL_DIR)/frozen_except.toml
 	ECO_SOURCE=$(abspath $(ECO_BASE_RESULTS)) ECO_PATCH=$(abspath $(ECO_FUNCTIONAL_DIR))/patch.txt \
 	ECO_REPORTS=$(abspath $(ECO_FUNCTIONAL_DIR)) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
 	  /usr/bin/time -f 'layout patch %e s, peak %M kB' -o $(ECO_FUNCTIONAL_DIR)/eco.time \
 	  $(eco_functional_flow) run RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  > $(ECO_FUNCTIONAL_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/eco.log; echo "FAIL  layout patch (see $(ECO_FUNCTIONAL_DIR)/eco.log)"; exit 1; }
 	@test -s $(ECO_FUNCTIONAL_RESULTS)/6_1_fill.odb || { echo "FAIL  the layout patch wrote no database"; exit 1; }
+	mkdir -p $(ECO_FUNCTIONAL_REPORTS)
+	$(PYTHON) scripts/eco_scan_chains.py --chains $(subst /results/,/reports/,$(ECO_BASE_RESULTS))/scan_chains.txt \
+	  --summary $(ECO_FUNCTIONAL_DIR)/patch.json --inserted $(ECO_FUNCTIONAL_DIR)/scan_insertions.txt \
+	  --out $(ECO_FUNCTIONAL_REPORTS)/scan_chains.txt > $(ECO_FUNCTIONAL_DIR)/scan_chains.log \
+	  || { cat $(ECO_FUNCTIONAL_DIR)/scan_chains.log; echo "FAIL  scan chain report"; exit 1; }
 	/usr/bin/time -f 'report and GDS %e s' -o $(ECO_FUNCTIONAL_DIR)/final.time \
 	  $(eco_functional_flow) do-6_report do-gds > $(ECO_FUNCTIONAL_DIR)/final.log 2>&1 \
 	  || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/final.log; echo "FAIL  report or GDS of $(ECO_FUNCTIONAL_VARIANT)"; exit 1; }

@@ -10,10 +10,11 @@ from pathlib import Path
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: eco_points.py REPORT.json POINTS.txt [REMOVED.txt]")
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: eco_points.py REPORT.json POINTS.txt [REMOVED.txt [ADDED.txt]]")
     report = json.loads(Path(sys.argv[1]).read_text())
-    removed = set(Path(sys.argv[3]).read_text().split()) if len(sys.argv) == 4 else set()
+    removed = set(Path(sys.argv[3]).read_text().split()) if len(sys.argv) >= 4 else set()
+    added = set(Path(sys.argv[4]).read_text().split()) if len(sys.argv) == 5 else set()
     verdict = report.get("verdict")
     names = set()
     clocks = set()
@@ -40,6 +41,7 @@ def main():
 
     # The patch compares clock sources itself, and only data points are
     # patched from the new cones.
+    clocks -= removed | added
     if clocks:
         print(f"eco_points: {len(clocks)} registers differ in their clock, left to the patch")
 
@@ -48,6 +50,12 @@ def main():
     for name in sorted(names & removed):
         print(f"eco_points: {name} is a removed register, not patched")
     names -= removed
+
+    # Stand-ins of added registers and gates differ too. The patch creates
+    # these cells and connects their own cones.
+    for name in sorted(names & added):
+        print(f"eco_points: {name} is added, created by the patch")
+    names -= added
     Path(sys.argv[2]).write_text("".join(f"{name}\n" for name in sorted(names)))
     print(f"eco_points: {verdict}, {len(names)} differing points")
 
