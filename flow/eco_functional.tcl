@@ -16,6 +16,8 @@ set setup_margin  [eco_setting ECO_SETUP_MARGIN 0]
 set hold_margin   [eco_setting ECO_HOLD_MARGIN 0]
 set setup_guard   [eco_setting ECO_SETUP_GUARD 25]
 set route_retries [eco_setting ECO_ROUTE_RETRIES 2]
+set route_passes  [eco_setting ECO_ROUTE_PASSES 3]
+set padding       [eco_setting ECO_PADDING 1]
 set tolerance     [eco_setting ECO_TOLERANCE 0.5]
 file mkdir $reports_dir
 
@@ -91,6 +93,9 @@ proc touch {net} {
 
 set removed {}
 set reconnected 0
+set clock_hookups {}
+set test_hookups {}
+set scan_flops {}
 set handle [open $patch_file]
 while {[gets $handle line] >= 0} {
   if {[string trim $line] eq ""} {
@@ -145,6 +150,15 @@ while {[gets $handle line] >= 0} {
       lappend removed $first
       odb::dbInst_destroy $inst
     }
+    clock {
+      lappend clock_hookups [lrange $line 1 end]
+    }
+    test {
+      lappend test_hookups [list $first $second]
+    }
+    scan {
+      lappend scan_flops $first
+    }
     default {
       error "eco: patch line not understood: $line"
     }
@@ -169,8 +183,13 @@ elapsed "patch"
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# A start layout that holds spares from an earlier round keeps them, and
+# none are added.
+set start_spares [llength [lsearch -all -glob [dict keys $existing] spare_*]]
 set spares_script $::env(MULLAN_ROOT)/flow/spares.tcl
-if {[file exists $spares_script]} {
+if {$start_spares > 0} {
+  puts "eco: $start_spares spare cells in the start layout, none added"
+} elseif {[file exists $spares_script]} {
   source $spares_script
   if {[catch {mullan_spares_add $block} message]} {
     error "eco: mullan_spares_add failed: $message"
@@ -253,6 +272,217 @@ while {[llength $unplaced] > 0} {
   set unplaced $waiting
 }
 
+# ----------------------------------------------------------------------------
+# Clock, test enable and scan of added registers and gates
+# ----------------------------------------------------------------------------
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc nearest {point insts} {
+  lassign $point x y
+  set best ""
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc existing_inst {inst} {
+  return [dict exists $::existing [$inst getName]]
+}
+
+# Each added cell on the plain clock joins the leaf net of the nearest of
+# the cells that the patch names (registers for a register, clock gates
+# for a gate), never the root or the port, so the tree's cells and other
+# sinks stay as they are.
+set clock_leaves [dict create]
+foreach hookup $clock_hookups {
+  set partners [lassign $hookup name pin]
+  set inst [find_object Inst $name]
+  set candidates [lmap partner $partners {find_object Inst $partner}]
+  set partner [nearest [centre $inst] $candidates]
+  set leaf [[find_iterm [$partner getName] CLK] getNet]
+  if {$leaf eq "NULL" || [llength [$leaf getBTerms]] > 0} {
+    error "eco: [$partner getName] has no clock leaf net for $name"
+  }
+  [find_iterm $name $pin] connect $leaf
+  touch $leaf
+  dict lappend clock_leaves [$leaf getName] $name
+}
+dict for {leaf names} $clock_leaves {
+  puts "eco: clock leaf $leaf takes [llength $names] added cells ([join $names { }])"
+}
+
+# Test enables come from the nearest existing clock gate.
+set gates [lmap inst [$block getInsts] {
+  expr {[existing_inst $inst] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach hookup $test_hookups {
+  lassign $hookup name pin
+  set inst [find_object Inst $name]
+  set test_net [[[nearest [centre $inst] $gates] findITerm SE] getNet]
+  [find_iterm $name $pin] connect $test_net
+  touch $test_net
+}
+
+# An added gate drives its flops without a tree of its own, so it takes
+# the strongest gate of its flavour to keep the insertion of those flops
+# near that of the leaf.
+foreach hookup $test_hookups {
+  set inst [find_object Inst [lindex $hookup 0]]
+  set master [[$inst getMaster] getName]
+  if {[regsub {^ICGx[0-9]+_} $master {ICGx5_} strong] && $strong ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+    puts "eco: added gate [$inst getName] takes $strong"
+  }
+}
+
+# The scan input that follows a chain flop's output, directly or behind
+# buffers, or the input of the buffer that drives a scan output. Hold
+# repair of earlier rounds put delay cells (HB*) into some chain links.
+proc scan_next_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach bterm [$output getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return $iterm
+        }
+      }
+      set found [scan_next_pin $output]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# The leaf net of the clock gate above a flop's clock net, through the
+# gate's own tree
+proc gate_leaf {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Added flops are stitched in groups, one for each clock net. A group
+# follows the nearest chain flop on the same leaf net, or for flops behind
+# an added gate, on the gate's own leaf, in a nearest-neighbour walk from
+# that flop. A leaf that clocks only gates offers the flops behind them.
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {[existing_inst $inst] && [string match SDFH* [[$inst getMaster] getName]]
+      && ![string match spare_* [$inst getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+    lappend chain_flops $inst
+  }
+}
+set groups [dict create]
+foreach name $scan_flops {
+  set clock_net [[find_iterm $name CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "eco: added flop $name has no clock"
+  }
+  dict lappend groups [$clock_net getName] [find_object Inst $name]
+}
+set insertions {}
+foreach clock_name [lsort [dict keys $groups]] {
+  set group [dict get $groups $clock_name]
+  set leaf [$block findNet $clock_name]
+  foreach iterm [$leaf getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![existing_inst $driver] && [string match ICG* [[$driver getMaster] getName]]} {
+      set leaf [[$driver findITerm CLK] getNet]
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach inst $group {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx / [llength $group]}]
+    set y [expr {$y + $cy / [llength $group]}]
+  }
+  set on_leaf [lmap inst $chain_flops {expr {[[$inst findITerm CLK] getNet] eq $leaf ? $inst : [continue]}}]
+  if {[llength $on_leaf] == 0} {
+    set on_leaf [lmap inst $chain_flops {expr {[gate_leaf [[$inst findITerm CLK] getNet]] eq $leaf ? $inst : [continue]}}]
+  }
+  if {[llength $on_leaf] == 0} {
+    error "eco: no chain flop on leaf [$leaf getName] for the flops on $clock_name"
+  }
+  set previous [nearest [list $x $y] $on_leaf]
+  set next_pin [scan_next_pin [[$previous findITerm QN] getNet]]
+  if {$next_pin eq ""} {
+    error "eco: no scan successor of [$previous getName]"
+  }
+  set scan_enable [[$previous findITerm SE] getNet]
+  set chain_net [$next_pin getNet]
+  touch $chain_net
+  $next_pin disconnect
+
+  set order {}
+  set left $group
+  set point [centre $previous]
+  while {[llength $left] > 0} {
+    set inst [nearest $point $left]
+    set left [lsearch -all -inline -exact -not $left $inst]
+    [$inst findITerm SI] connect $chain_net
+    [$inst findITerm SE] connect $scan_enable
+    set chain_net [[$inst findITerm QN] getNet]
+    touch $chain_net
+    lappend order [$inst getName]
+    set point [centre $inst]
+  }
+  $next_pin connect $chain_net
+  touch $scan_enable
+  lappend insertions [list [$previous getName] {*}$order]
+  puts "eco: scan chain takes [llength $order] added flops on $clock_name after [$previous getName]"
+}
+set handle [open $reports_dir/scan_insertions.txt w]
+foreach insertion $insertions {
+  puts $handle "after [lindex $insertion 0]"
+  foreach name [lrange $insertion 1 end] {
+    puts $handle "  $name"
+  }
+}
+close $handle
+elapsed "clock and scan hookups"
+
 # Existing cells are locked, so that legalisation moves new cells alone.
 proc lock_existing {} {
   foreach inst [$::block getInsts] {
@@ -271,6 +501,12 @@ proc unlock_existing {} {
   }
 }
 
+# New cells keep a free site on each side. Release 1.2's patch, packed
+# into the free sites around the context unit without it, left 620 router
+# violations there.
+foreach inst [new_instances] {
+  dpl::set_padding_inst $inst $padding $padding
+}
 lock_existing
 detailed_placement
 unlock_existing
@@ -395,6 +631,18 @@ set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports_dir/eco_route_drc.rpt -verbose 1]
 eco_detailed_route $block $route_args $route_retries
+
+# A further call goes on from the wires of the last and can close a
+# route that stopped with violations in a crowded spot.
+for {set pass 2} {$pass <= $route_passes} {incr pass} {
+  drt::check_drc -output_file $reports_dir/eco_route_pass.rpt
+  set left [[$block findMarkerCategory DRC] getMarkerCount]
+  if {$left == 0} {
+    break
+  }
+  puts "eco: $left router violations, detailed route pass $pass"
+  eco_detailed_route $block $route_args $route_retries
+}
 elapsed "detailed route"
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 
 import argparse
 import ast
+import fnmatch
 import gzip
 import json
 import random
@@ -19,6 +20,7 @@ from pathlib import Path
 SIMULATION_WORDS = 32
 WORD_BITS = 64
 CANDIDATES = 16
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -336,6 +338,101 @@ def clock_source(netlist, net):
 
 
 # ----------------------------------------------------------------------------
+# Clock gates of two syntheses
+# ----------------------------------------------------------------------------
+
+def gate_sinks(netlist):
+    """Registers and macros below each clock gate, through nested gates."""
+    sinks = defaultdict(set)
+    for name, (master, connections) in netlist.instances.items():
+        if master.kind not in ("register", "macro"):
+            continue
+        for pin in sorted(master.clocks & set(connections)):
+            net = connections[pin]
+            while True:
+                kind, source, _ = clock_source(netlist, net)
+                if kind != "gate":
+                    break
+                sinks[source].add(name)
+                gate_master, gate_connections = netlist.instances[source]
+                clock_pins = sorted(gate_master.clocks & set(gate_connections))
+                if not clock_pins:
+                    break
+                net = gate_connections[clock_pins[0]]
+    return sinks
+
+
+def match_gates(base, new):
+    """Names for the clock gates of the new netlist. Synthesis numbers its
+    gates in order of appearance, so an added gate can take the name of an
+    existing one while that one is renumbered. Each new gate is paired with
+    the base gate that shares most of its sinks and takes that gate's name.
+    A new gate without partner keeps its name unless the base uses it, and
+    then takes one that the pairing freed. Returns the renames and the
+    added gates under their final names."""
+    base_sinks = gate_sinks(base)
+    new_sinks = gate_sinks(new)
+    new_gates = sorted(name for name in new.names_of("gate"))
+    base_gates = set(base.names_of("gate"))
+    pairs = []
+    for gate in new_gates:
+        for partner in sorted(base_gates):
+            shared = len(new_sinks.get(gate, set()) & base_sinks.get(partner, set()))
+            if shared:
+                pairs.append((-shared, gate, partner))
+    partner_of = {}
+    taken = set()
+    for _, gate, partner in sorted(pairs):
+        if gate not in partner_of and partner not in taken:
+            partner_of[gate] = partner
+            taken.add(partner)
+
+    # A gate without sinks in both netlists keeps its name.
+    for gate in new_gates:
+        if gate not in partner_of and gate in base_gates and gate not in taken \
+                and not new_sinks.get(gate) and not base_sinks.get(gate):
+            partner_of[gate] = gate
+            taken.add(gate)
+
+    final = dict(partner_of)
+    used = set(final.values())
+    freed = sorted(gate for gate in new_gates if gate not in base_gates and gate not in used)
+
+    # An added gate keeps its own name where it can, else takes a freed
+    # name of its own unit, so that no two gates end up with one name.
+    added = []
+    for gate in new_gates:
+        if gate in final:
+            continue
+        unit = gate.rsplit("/", 1)[0]
+        own = [name for name in freed if name.rsplit("/", 1)[0] == unit and name not in used]
+        if gate not in base_gates and gate not in used:
+            name = gate
+        elif own:
+            name = own[0]
+        else:
+            name = f"{gate}_eco"
+        freed = [other for other in freed if other != name]
+        final[gate] = name
+        used.add(name)
+        added.append(name)
+    renames = {gate: name for gate, name in final.items() if gate != name}
+    return renames, sorted(added)
+
+
+def rename_instances(text, renames):
+    """Verilog text with instances renamed at once, so that names may swap."""
+    if not renames:
+        return text
+    def written(name):
+        return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+    table = {written(old): written(new) for old, new in renames.items()}
+    pattern = re.compile("|".join(re.escape(old) for old in sorted(table, key=len, reverse=True))
+                         + r"(?=\s*\()")
+    return pattern.sub(lambda match: table[match.group()], text)
+
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
@@ -503,6 +600,8 @@ def compare(base, new, cones, prover, differing, seed):
     new_registers = set(new.names_of("register"))
     result = {
         "registers_added": sorted(new_registers - base_registers),
+        "gates_added": sorted(set(new.names_of("gate")) - set(base.names_of("gate"))),
+        "gates_removed": sorted(set(base.names_of("gate")) - set(new.names_of("gate"))),
         "registers_removed": sorted(base_registers - new_registers),
         "macros_changed": sorted(set(base.names_of("macro")) ^ set(new.names_of("macro"))),
     }
@@ -557,18 +656,19 @@ def compare(base, new, cones, prover, differing, seed):
 
 
 def check_registers(result):
-    """New registers and macros need placement and a clock tree, which a
-    logic patch does not give. A removed register is deleted with the dead
-    logic, and a register whose clock moves is handled by reclock()."""
+    """Added registers and clock gates are created by the patch and join
+    the existing clock tree. Macros and removed clock gates need a new
+    layout. A removed register is deleted with the dead logic, and a
+    register whose clock moves is handled by reclock()."""
     problems = []
-    for name in result["registers_added"]:
-        problems.append(f"register {name} is new")
+    for name in result["gates_removed"]:
+        problems.append(f"clock gate {name} is removed")
     for name in result["macros_changed"]:
         problems.append(f"macro {name} is added or removed")
     if problems:
         for problem in problems:
             print(f"eco_patch: {problem}")
-        fail(f"{len(problems)} changes of registers or macros need a new layout, "
+        fail(f"{len(problems)} changes of clock gates or macros need a new layout, "
              "not a logic patch")
 
 
@@ -589,7 +689,8 @@ def describe(key):
 # ----------------------------------------------------------------------------
 
 class Patch:
-    def __init__(self, base, new, routed, cones, prover, prefix, buffer_master):
+    def __init__(self, base, new, routed, cones, prover, prefix, buffer_master, delay_cells=()):
+        self.delay_cells = delay_cells
         self.base = base
         self.new = new
         self.routed = routed
@@ -607,6 +708,8 @@ class Patch:
         self.prover = prover
         self.proved = {}
         self.existing = self.routed_nets_by_number()
+        self.added = {}
+        self.hookups = []
 
     def routed_nets_by_number(self):
         """Base nets that stand in the routed netlist under their own name,
@@ -619,8 +722,10 @@ class Patch:
         found = {}
         self.by_values = {}
         self.mismatched = 0
+        delayed = self.delayed_nets()
+        self.delayed = len(delayed)
         for net in self.base.driver:
-            if net not in self.routed.driver or self.routed.driver[net][0] == "port":
+            if net not in self.routed.driver or self.routed.driver[net][0] == "port" or net in delayed:
                 continue
             value = self.simulator.value(self.base, net, self.base_values)
             if value != self.simulator.value(self.routed, net, routed_values):
@@ -628,7 +733,51 @@ class Patch:
                 continue
             found.setdefault(self.cones.number(self.base, net), net)
             self.by_values.setdefault(value, []).append(net)
+
+        # A layout built from an older synthesis than the base, such as the
+        # result of an earlier functional ECO, shares few net names with
+        # it, so every net of the routed netlist's own logic is offered too.
+        # Spares stay free for later metal-only fixes. A buffer's output has
+        # the function of its input, and behind a hold buffer of an earlier
+        # round it comes about 100 ps late, so only the input is offered.
+        listed = {net for nets in self.by_values.values() for net in nets}
+        for net, (instance, _) in self.routed.driver.items():
+            if net in listed or net in delayed or instance == "port" or instance.startswith(SPARE_PREFIX) \
+                    or self.routed.kind(instance) != "logic" or self.routed.instances[instance][0].is_buffer():
+                continue
+            value = self.simulator.value(self.routed, net, routed_values)
+            found.setdefault(self.cones.number(self.routed, net), net)
+            self.by_values.setdefault(value, []).append(net)
         return found
+
+    def delayed_nets(self):
+        """Routed nets with a hold delay cell of the layout in their fan-in.
+        Such a net is not reused: in release 1.2's trial a reused comparator
+        of release 1.1's patch, behind a hold cell and three slow gates,
+        left the new queue logic 107 ps late after routing."""
+        memo = {}
+        for start in self.routed.driver:
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in memo:
+                    stack.pop()
+                    continue
+                if leaf_of(self.routed, net) is not None:
+                    memo[net] = False
+                    stack.pop()
+                    continue
+                instance, _ = self.routed.driver[net]
+                master, connections = self.routed.instances[instance]
+                inputs = [connections[pin] for pin in master.inputs if connections.get(pin)]
+                pending = [input_net for input_net in inputs if input_net not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                memo[net] = any(fnmatch.fnmatchcase(master.name, pattern) for pattern in self.delay_cells) \
+                    or any(memo[input_net] for input_net in inputs)
+                stack.pop()
+        return {net for net, late in memo.items() if late}
 
     def equal_existing(self, net):
         """An existing net proved equal to a net of the new netlist. A net
@@ -641,7 +790,7 @@ class Patch:
             return None
         number = self.cones.number(self.new, net)
         for candidate in self.by_values.get(value, [])[:CANDIDATES]:
-            if self.prover.equal(self.cones.number(self.base, candidate), number):
+            if self.prover.equal(self.cones.number(self.routed, candidate), number):
                 return candidate
         return None
 
@@ -671,6 +820,8 @@ class Patch:
             return self.routed_port(leaf[1])
         if kind in ("register", "macro", "gate"):
             instance, pin = leaf[1], leaf[2]
+            if instance in self.added:
+                return self.added_output(instance, pin)
             if instance not in self.routed.instances:
                 fail(f"leaf {instance} is not in the routed netlist")
             master, connections = self.routed.instances[instance]
@@ -694,6 +845,25 @@ class Patch:
             net = self.fresh_net()
             inverter = self.routed.masters[inverters[0]]
             self.connections.append((cell, inverter.inputs[0], connections[other]))
+            self.connections.append((cell, inverter.outputs[0], net))
+            self.inverters[instance] = net
+        return self.inverters[instance]
+
+    def added_output(self, instance, pin):
+        outputs = self.added[instance]
+        if pin in outputs:
+            return outputs[pin]
+        others = {"QN": "Q", "Q": "QN"}
+        if others.get(pin) not in outputs:
+            fail(f"added {instance} has no pin {pin}")
+        if instance not in self.inverters:
+            inverters = sorted(name for name, candidate in self.routed.masters.items()
+                               if candidate.kind == "logic" and len(candidate.inputs) == 1
+                               and not candidate.is_buffer() and name.startswith("INVx1"))
+            inverter = self.routed.masters[inverters[0]]
+            cell = self.fresh_cell(inverters[0])
+            net = self.fresh_net()
+            self.connections.append((cell, inverter.inputs[0], outputs[others[pin]]))
             self.connections.append((cell, inverter.outputs[0], net))
             self.inverters[instance] = net
         return self.inverters[instance]
@@ -841,6 +1011,97 @@ class Patch:
             self.connections.append((cell, buffer.inputs[0], net))
             self.connections.append((cell, buffer.outputs[0], isolated))
         return len(taps)
+
+
+def scan_master(name):
+    """The scan flop that the flow's scan step puts in place of a plain one
+    of the same drive and flavour."""
+    match = re.fullmatch(r"DFFHQNx(\d+)_(ASAP7_75t_\w+)", name)
+    if not match:
+        fail(f"added register master {name} has no scan flop")
+    return f"SDFHx{match.group(1)}_{match.group(2)}"
+
+
+def unit(name):
+    return name.split("/")[0] if "/" in name else ""
+
+
+class AddedCells:
+    """Registers and clock gates that only the new netlist has, created in
+    the routed netlist under their own names. A register becomes the scan
+    flop of its drive and flavour, and its scan pins are left to the
+    layout, which stitches it into a chain next to a flop on its clock
+    leaf. A cell on the plain clock joins the clock leaf of the nearest of
+    the existing cells of its kind that share its clock, preferably in its
+    own unit, and a register behind an added gate hangs on that gate's
+    output."""
+
+    def __init__(self, patch, new, routed, names):
+        self.patch = patch
+        self.new = new
+        self.routed = routed
+        self.names = sorted(names, key=lambda name: (new.kind(name) != "gate", name))
+        self.sources = {}
+        for name, (master, connections) in new.instances.items():
+            if master.kind in ("register", "gate"):
+                for pin in sorted(master.clocks & set(connections)):
+                    self.sources[name] = clock_source(new, connections[pin])[:2]
+
+    def create(self):
+        patch = self.patch
+        for name in self.names:
+            master = self.new.instances[name][0]
+            routed_name = master.name if master.kind == "gate" else scan_master(master.name)
+            if routed_name not in self.routed.masters:
+                fail(f"no library cell {routed_name} for the added {name}")
+            if name in self.routed.instances:
+                fail(f"added {name} exists in the routed netlist")
+            patch.cells[name] = routed_name
+            outputs = {}
+            for pin in master.outputs:
+                net = patch.fresh_net()
+                patch.connections.append((name, pin, net))
+                outputs[pin] = net
+            patch.added[name] = outputs
+
+    def connect(self, new_points):
+        patch = self.patch
+        for name in self.names:
+            master, connections = self.new.instances[name]
+            for pin in master.inputs:
+                if pin in master.clocks:
+                    self.clock(name, pin, connections.get(pin))
+                elif master.kind == "gate" and pin == "SE":
+                    patch.hookups.append(("test", name, pin))
+                else:
+                    key = ("pin", name, pin)
+                    if key not in new_points:
+                        fail(f"added {name}/{pin} is no endpoint of the new netlist")
+                    patch.connections.append((name, pin, patch.net_for(new_points[key])))
+            if master.kind == "register":
+                patch.hookups.append(("scan", name))
+
+    def clock(self, name, pin, net):
+        kind, source, inverted = clock_source(self.new, net)
+        if inverted:
+            fail(f"added {name} has an inverted clock")
+        if kind == "gate" and source in self.patch.added:
+            self.patch.connections.append((name, pin, self.patch.added[source]["GCLK"]))
+            return
+        if kind not in ("port", "gate"):
+            fail(f"clock of the added {name} comes from {kind} {source}")
+        # A gate joins the leaf of an existing gate, which the tree builder
+        # balanced for the delay of a gate and its own tree below.
+        own_kind = self.new.kind(name)
+        partners = sorted(other for other, origin in self.sources.items()
+                          if origin == (kind, source) and other in self.routed.instances
+                          and self.routed.kind(other) == own_kind)
+        own_unit = [other for other in partners if unit(other) == unit(name)]
+        if own_unit:
+            partners = own_unit
+        if not partners:
+            fail(f"no existing {own_kind} shares the clock of the added {name}")
+        self.patch.hookups.append(("clock", name, pin, *partners))
 
 
 def routed_gate_clones(synthesised, routed):
@@ -1017,7 +1278,8 @@ def sweep(routed, patch, seeds=()):
         if target is not None:
             loads.setdefault(target, set()).add((instance, pin))
 
-    protected = clock_cells(routed)
+    # Spare cells drive nothing until a metal-only fix connects them.
+    protected = clock_cells(routed) | {name for name in routed.instances if name.startswith(SPARE_PREFIX)}
     dead = []
     removed = set()
     for name in seeds:
@@ -1145,6 +1407,19 @@ def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\[\]$\\;\"{}]", text) else text
 
 
+def free_prefix(routed, prefix):
+    """A name prefix that no cell or net of the routed netlist uses, such as
+    eco2_ on a layout that holds the cells of an earlier round."""
+    names = list(routed.instances) + list(routed.driver) + list(routed.loads)
+    stem = prefix.rstrip("_")
+    round_number = 1
+    candidate = prefix
+    while any(name.startswith(candidate) for name in names):
+        round_number += 1
+        candidate = f"{stem}{round_number}_"
+    return candidate
+
+
 def write_patch(path, patch, dead):
     lines = []
     for name, master in patch.cells.items():
@@ -1160,6 +1435,8 @@ def write_patch(path, patch, dead):
             lines.append(f"reconnect {tcl_word(instance)} {tcl_word(pin)} {tcl_word(net)}")
     for name in dead:
         lines.append(f"remove {tcl_word(name)}")
+    for hookup in patch.hookups:
+        lines.append(" ".join([hookup[0]] + [tcl_word(word) for word in hookup[1:]]))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -1176,6 +1453,8 @@ def main():
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scan-input", default="SI", help="scan data pin of the routed flops")
+    parser.add_argument("--delay-cells", nargs="*", default=["HB*"],
+                        help="hold delay cells; no net behind one is reused")
     parser.add_argument("--xnor", default="XNOR2xp5_ASAP7_75t_L")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_L")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
@@ -1213,11 +1492,18 @@ def main():
         print(f"eco_patch: equal in {SIMULATION_WORDS * WORD_BITS} random vectors but not proved, "
               f"so patched: {describe(key)}")
 
-    patch = Patch(base, new, routed, cones, prover, args.prefix, args.buffer)
+    prefix = free_prefix(routed, args.prefix)
+    print(f"eco_patch: new cells and nets are named {prefix}N and {prefix}net_N")
+    patch = Patch(base, new, routed, cones, prover, prefix, args.buffer, args.delay_cells)
+    added = AddedCells(patch, new, routed, result["registers_added"] + result["gates_added"])
+    added.create()
     gates = routed_gate_clones(new, routed)
     points = result["changed"] + result["assumed_equal"]
     for key in points:
         patch.endpoint(key, new_points[key], gates)
+    added.connect(new_points)
+    for name in added.names:
+        print(f"eco_patch: added {name} as {patch.cells[name]}")
     cells = {"xnor": args.xnor, "or": args.or_cell, "inv": args.inverter, "mux": args.mux}
     moved_alike, widened, held = reclock(base, new, routed, cones, prover, patch, result, cells)
     for register in moved_alike:
@@ -1248,6 +1534,9 @@ def main():
         "patched_endpoints": len(points) + len(readers),
         "readers_of_removed_registers": [describe(key) for key in readers],
         "registers_removed": removed,
+        "registers_added": result["registers_added"],
+        "gates_added": result["gates_added"],
+        "clock_hookups": [list(hookup[1:3]) for hookup in patch.hookups if hookup[0] == "clock"],
         "clock_moves_alike": moved_alike,
         "gates_widened": widened,
         "registers_held": len(held),
@@ -1258,6 +1547,7 @@ def main():
         "nets_reused": patch.reused,
         "tap_buffers": taps,
         "routed_nets_unlike_base": patch.mismatched,
+        "nets_behind_delay_cells": patch.delayed,
         "cells_removed": len(dead),
         "removed": dead,
     }
@@ -1265,6 +1555,7 @@ def main():
     if prover:
         print(f"eco_patch: solver proved {prover.outcomes[True]} pairs equal, refuted {prover.outcomes[False]}, "
               f"left {prover.outcomes[None]} open")
+    print(f"eco_patch: {len(result['registers_added'])} registers and {len(result['gates_added'])} clock gates added")
     print(f"eco_patch: {len(points) + len(readers)} endpoints patched, {len(patch.cells)} cells added, "
           f"{patch.reused} existing nets reused behind {taps} tap buffers, {len(dead)} dead cells removed "
           f"({len(removed)} of them registers)")
