@@ -145,66 +145,15 @@ reason = "scan flops, the sixteen chains and the clock gates' test enables are a
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n", "ctl_rst_n"]
-modes  = ["func"]
-reason = "resets asserted asynchronously at the pins, each through a two-stage synchroniser in its own domain"
-
-# Shift mode has no entry. Sign-off does not search a mode that only
-# shifts the scan chains, so an entry there matches nothing and fails.
-
-# ----------------------------------------------------------------------------
-# Functional ECO of release 1.1
+# Release 1.2 against release 1.1
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is the routed layout of release 1.0 with a functional patch
-# and spare cells. make eco-functional copies release 1.0's routed DEF to
-# the start path. Added cells need no entry. The spare flops are listed
-# because the clock-tree part counts them as added sinks, although their
-# clock pins are tied low. The other names are the cells that the patch
-# removes (patch.json of the ECO run, key removed): the register
-# u_context/work_report, which the change drops, and the logic that only
-# fed the replaced cones. They change with every fix.
+# Release 1.2 is a new placement and routing of the current RTL in the
+# outline, floorplan and pins of release 1.1, because the functional ECO
+# on release 1.1's layout missed setup (specification section 11.5). make
+# release-layout copies release 1.1's routed DEF, rebuilt from its commit,
+# to the start path. The chip team's view of the block must not change.
 [frozen]
 start  = "build/eco/start/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
-reason = "a functional ECO keeps every cell, pin and the outline of release 1.0 in place; the patch adds cells and spares and removes only the register that the change drops and the logic that fed nothing else but the replaced cones"
-except = [
-  "spare_*_flop",
-  "u_context/work_report$_SDFFE_PP0P_", "_075432_", "_084129_", "_084468_", "_084469_", "_084470_",
-  "_084471_", "_084472_", "_084473_", "_087054_", "_087055_", "_087056_", "_087057_", "_087058_",
-  "_087059_", "_087060_", "_087061_", "_087062_", "_087190_", "_087568_", "_087569_", "_087570_",
-  "_087571_", "_087572_", "_087573_", "_087574_", "_087575_", "_087576_", "_087577_", "_087578_",
-  "_087579_", "_087580_", "_087581_", "_087582_", "_087583_", "_087584_", "_087585_", "_087586_",
-  "_087587_", "_087588_", "_087589_", "_087590_", "_087591_", "_094185_", "_094188_", "_094189_",
-  "_094190_", "_094285_", "_094288_", "_094312_", "_094313_", "_094314_", "_095126_", "_101600_",
-  "_117521_", "_117522_", "_117595_", "_121631_", "_121632_", "_121760_", "_121796_", "_121799_",
-  "_121920_", "_121953_", "_123868_", "_123871_", "_123887_", "_123891_", "_123897_", "_123986_",
-  "_124058_", "_124132_", "_124157_", "_124865_", "_124905_", "rebuffer1484", "remap7199",
-  "remap7217", "remap7226", "remap7227", "remap7229", "remap7230", "remap7238", "remap7239",
-  "remap7240", "remap7241", "remap7242", "remap7245", "_077462_", "_081394_", "_081403_",
-  "_094187_", "_094287_", "_095125_", "_098253_", "_098256_", "_098257_", "_098260_", "_098261_",
-  "_098263_", "_101599_", "_117520_", "_117565_", "_120436_", "_121373_", "_121396_", "_121528_",
-  "_121798_", "_123502_", "_123504_", "_123506_", "_123508_", "_123510_", "_123512_", "_123807_",
-  "_123808_", "_123831_", "_123859_", "_123870_", "_123872_", "_123885_", "_123890_", "_123921_",
-  "_124057_", "_124308_", "_124355_", "remap7220", "_094186_", "_094286_", "_094295_", "_098252_",
-  "_098254_", "_098255_", "_098259_", "_098262_", "_101593_", "_117519_", "_120433_", "_120435_",
-  "_121212_", "_121395_", "_121530_", "_122054_", "_122464_", "_122821_", "_123511_", "_123828_",
-  "_123846_", "_123858_", "_123860_", "_123861_", "_123867_", "_123920_", "remap6554", "remap7178",
-  "remap7180", "remap7182", "remap7184", "remap7186", "remap7216", "_076764_", "_076873_",
-  "_087189_", "_098258_", "_112015_", "_116778_", "_120154_", "_120155_", "_120158_", "_120161_",
-  "_120432_", "_120434_", "_121202_", "_121206_", "_121342_", "_121577_", "_122504_", "_122668_",
-  "_122670_", "_123827_", "rebuffer1589", "remap6608", "remap7162", "_087188_", "_092309_",
-  "_092312_", "_101606_", "_111955_", "_114656_", "_117496_", "_120147_", "_120152_", "_120156_",
-  "_120159_", "_121200_", "_121204_", "_121341_", "_121576_", "_122503_", "_122667_", "_122669_",
-  "_123825_", "_123826_", "remap6607", "_084783_", "_087187_", "_095137_", "_114653_", "_114654_",
-  "_114655_", "_114657_", "_114658_", "_114659_", "_115638_", "_117495_", "_118853_", "_118854_",
-  "_120146_", "_120148_", "_120149_", "_120162_", "_120163_", "_120964_", "_121338_", "_121340_",
-  "_121575_", "_122517_", "_122662_", "_122664_", "_094622_", "_094685_", "_094723_", "_095124_",
-  "_111087_", "_115636_", "_115637_", "_115639_", "_115640_", "_115641_", "_120145_", "_121339_",
-  "_121564_", "_122661_", "_122663_", "rebuffer1483", "_081597_", "_087679_", "_094293_",
-  "_096680_", "_096747_", "_112245_", "_115635_", "_120960_", "_121337_", "_121343_", "_121344_",
-  "rebuffer1348", "rebuffer3389", "_081243_", "_120151_", "remap6965", "_115634_"
-]
+keep   = ["pins", "pin_order", "outline", "ports"]
+reason = "release 1.2 is placed and routed anew in release 1.1's outline and floorplan; its pins, their order, the outline and the ports stay those of release 1.1"
