@@ -145,6 +145,17 @@ reason = "scan flops, the sixteen chains and the clock gates' test enables are a
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "resets asserted asynchronously at the pins, each through a two-stage synchroniser in its own domain"
+
+# Shift mode has no entry. Sign-off does not search a mode that only
+# shifts the scan chains, so an entry there matches nothing and fails.
+
+# ----------------------------------------------------------------------------
 # Release 1.2 against release 1.1
 # ----------------------------------------------------------------------------
 
