@@ -22,9 +22,9 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.1 of the block. Release 1.1 is the routed
-layout of release 1.0 with a functional ECO and spare cells (section 11).
-The figures come from layout run 020, which passed the whole sign-off run.
+These notes are for release 1.2 of the block. Release 1.2 is a new layout
+of the release 1.2 RTL in the outline, floorplan and pins of release 1.1
+(section 11). The figures come from layout run 021.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -184,44 +184,10 @@ follows.
 5.3 Spare cells
 ---------------
 
-Release 1.1 holds 2,808 spare cells for a later fix in the metal layers
-alone. They stand in 216 clusters, one at the centre of each tile of a grid
-of 22 by 16 tiles (10.78 by 10.46 um) over the core, except tiles that lie
-mostly over the macro row or its channels. 176 clusters lie in the band
-below the macro row and 40 in the rows east of it, and no point of a tile
-is more than 10.6 um (x plus y) from its cluster. Each cluster ties its
-inputs to its own TIEHIx1 and TIELOx1 cells, on the nets
-``spare_xCCyRR_one`` and ``spare_xCCyRR_zero``, and leaves its outputs
-open. The spares, their tie cells and the tie nets are marked dont_touch.
-The flops' clock pins are tied low, so the flops are no clock sinks and are
-untimed until used. Instance names are ``spare_xCCyRR_KIND``, where CC and
-RR count the tile's column and row from the southwest corner. A fix clears
-dont_touch on the cells that it uses, moves their inputs from the tie nets
-to its signals and connects their outputs. Every cluster holds the kit
-below, all in RVT.
-
-.. table:: Kit of one spare cluster
-
-   ========== ======================= ===== =======================
-   kind       cell                    count inputs tied
-   ========== ======================= ===== =======================
-   flop       ``SDFHx1_ASAP7_75t_R``  1     low (CLK, D, SE, SI)
-   ao22       ``AO22x1_ASAP7_75t_R``  1     high
-   aoi21      ``AOI21x1_ASAP7_75t_R`` 1     low
-   oai21      ``OAI21x1_ASAP7_75t_R`` 1     low
-   nand2      ``NAND2x1_ASAP7_75t_R`` 1     low
-   nor2       ``NOR2x1_ASAP7_75t_R``  1     high
-   and2       ``AND2x2_ASAP7_75t_R``  1     low
-   or2        ``OR2x2_ASAP7_75t_R``   1     high
-   buf        ``BUFx2_ASAP7_75t_R``   1     high
-   inv        ``INVx1_ASAP7_75t_R``   2     low
-   tiehi      ``TIEHIx1_ASAP7_75t_R`` 1
-   tielo      ``TIELOx1_ASAP7_75t_R`` 1
-   ========== ======================= ===== =======================
-
-The 2,808 cells take 286.6 um2 and leak 2.77 uW at SS and 0.25 uW at TT.
-The library has no 2:1 multiplexer, so the AO22 with an inverter on the
-select serves as one.
+Release 1.2 holds no spare cells. Release 1.1's 2,808 spare cells were
+added by its functional ECO round, and release 1.2 is placed and routed
+anew (section 11), so a fix in the metal layers alone is not prepared in
+this release.
 
 6 Power grid
 ============
@@ -308,7 +274,7 @@ on the chip's tracks, because at an arbitrary offset its M4 pins leave the
 tracks and lose their access points.
 
 The abstract, the Liberty files of the three corners, the netlist and the
-SDC of both modes of release 1.1 are committed in ``views/`` with their
+SDC of both modes of release 1.2 are committed in ``views/`` with their
 generator (``make views`` and ``make views-commit``), and sign-off's
 ``rebuilt`` check finds them equal to the views built from the signed-off
 layout. The GDS (about 110 MB) and the SPEF (about 139 MB a corner) are
@@ -395,12 +361,12 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 10.2 Known limits
 -----------------
 
-The limits below were found by the runs of releases 1.0 and 1.1 and are
+The limits below were found by the runs of releases 1.0 to 1.2 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 3.6 ps at SS (run 020), on a patched
-  path from the record tracker into the in-flight table. Hold inside the
-  block is 10.7 ps at FF. Timing the block flat inside the chip
+- The setup slack inside the block is 11.4 ps at SS (run 021), reached by
+  the repair round from -10.4 ps after the flow. Hold inside the block is
+  8.1 ps at FF. Timing the block flat inside the chip
   can read hold a few picoseconds worse than the block alone.
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. Without a driver, the SS model session reads -1.7 ps of
@@ -415,8 +381,47 @@ not in the generated table, which lists only sign-off's items.
    :start-after: .. begin limits
    :end-before: .. end limits
 
-11 Changes from release 1.0
+11 Changes from release 1.1
 ===========================
+
+Release 1.2 mends three faults of the candidate reports (design review,
+section 4). A functional ECO on the layout of release 1.1 missed setup, so
+release 1.2 was placed and routed anew in release 1.1's outline, floorplan
+and pins ("Mullan-RXE specification", section 11.5). Sign-off's ``frozen``
+check compares its pins, pin order, outline and ports with the routed
+layout of release 1.1, rebuilt from its commit. The changes that reach the
+chip are listed below.
+
+.. table:: Release 1.2 against release 1.1
+
+   ================================ =================================================================
+   item                             release 1.2
+   ================================ =================================================================
+   outline, orientation, halo       unchanged, checked by ``frozen``
+   pins and pin order               unchanged, checked by ``frozen``; the abstract LEF is byte for
+                                    byte the one of release 1.1
+   supply pins, straps and bumps    unchanged
+   clock pin                        unchanged; the tree is built anew, so insertion and skew are
+                                    those of section 3.2
+   function                         the reports of one connection keep their stream order when
+                                    another connection's report comes while one waits; a READ
+                                    between the two segments of a header after a flagged record
+                                    gives the reason-2 candidate; a READ, REKEY or rejected command
+                                    inside a flagged record no longer makes it end as application
+                                    data ("Mullan-RXE interface", section 5.4)
+   timing views                     new Liberty files at SS, TT and FF, netlist and SDC of both
+                                    modes
+   spare cells                      none (section 5.3)
+   ================================ =================================================================
+
+Firmware needs no change. A report can now also be lost, with the overflow
+flag, when a report comes while two wait, and a report lost between a read
+of CAND_INFO and the write that removes the head leaves no flag. Firmware
+that must not miss a candidate also READs the connections that it
+resynchronises ("Mullan-RXE interface", section 5.4).
+
+12 Changes from release 1.0 to 1.1
+==================================
 
 Release 1.1 was made by a functional ECO on the signed-off layout of
 release 1.0, which was rebuilt from its commit and found identical to run

@@ -948,8 +948,8 @@ report slot, a flag for each of the eight entries of the in-flight table,
 and the registered clear of the flags. Its synthesis gives 67,956 cells
 and 14,236 registers. The 653 clock gates of release 1.1 stay, with the
 same registers behind them, and synthesis adds two, for the input slot.
-Release 1.2 carries the change into the layout of release 1.1 by a second
-functional ECO (section 11.5).
+Release 1.2 lays it out anew in release 1.1's outline and pins, since a
+functional ECO on release 1.1's layout missed setup (section 11.5).
 
 11.2 Macro row
 --------------
@@ -1143,14 +1143,22 @@ setup by 33.9 ps at SS after the repair at placement, on the path from
 ``rseq[5]`` through the increment to ``rseq[63]``. The mark therefore lives in the context
 manager, whose paths have more slack.
 
-Release 1.2 is therefore a functional ECO, made as release 1.1's was: the
-cones that differ are patched into the routed database, new cells take
-free sites with every existing cell locked, and only new cells and nets
-are repaired and routed. The input slot's flops join the scan chains next
-to flops of their clock leaf, and its two clock gates and its valid flop
-join existing leaves of the tree, those of the nearest existing gate and
-register of the context manager. No spare cell is used, so the spare list of release
-1.1 stands.
+A functional ECO, made as release 1.1's was, was tried instead: the cones
+that differ are patched into the routed database, new cells take free
+sites with every existing cell locked, new flops join the scan chains and
+existing clock leaves, and only new cells and nets are repaired and
+routed. No form of the change met setup at SS in it (record 021, 28 to
+102 ps short), because the patch rebuilds each differing cone from the new
+synthesis, and the cones that the fix must touch, the flags of the
+in-flight table and the queue's push, end paths with 15 to 48 ps of slack
+in release 1.1's layout.
+
+Release 1.2 is therefore placed and routed anew in release 1.1's outline,
+floorplan and pins, and a repair round on the routed database closes what
+the flow leaves (record 021). Sign-off's ``frozen`` check keeps the pins,
+their order, the outline and the ports of release 1.1. The new layout has
+no spare cells, since the flow adds them only in the functional ECO round,
+so the spare list of release 1.1 does not carry over.
 
 12 Clock tree and gating
 ========================
