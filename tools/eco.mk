@@ -170,3 +170,60 @@ eco-functional: $(NETLIST)
 	@grep -E '^eco: ' $(ECO_FUNCTIONAL_DIR)/eco.log
 	@cat $(ECO_FUNCTIONAL_DIR)/patch.time $(ECO_FUNCTIONAL_DIR)/eco.time $(ECO_FUNCTIONAL_DIR)/final.time
 	@echo "eco-functional PASS  $(ECO_FUNCTIONAL_RESULTS)"
+
+# ----------------------------------------------------------------------------
+# Rewiring ECO
+# ----------------------------------------------------------------------------
+
+# make eco-rewire patches release 1.1's routed layout with the hand-derived
+# edits of scripts/eco_rewire.py in place of the copied cones of
+# eco-functional: the script checks its anchors in the routed netlist,
+# compares the patched netlist with the new synthesis by simulation and
+# writes the patch, which the same layout round applies.
+ECO_REWIRE_VECTORS ?= 2048
+ECO_REWIRE_SEEDS   ?= 1 2 3
+
+.PHONY: eco-rewire
+
+eco-rewire: $(NETLIST)
+	@test "$(ECO_FUNCTIONAL_VARIANT)" != "$(VARIANT)" || { echo "FAIL  ECO_FUNCTIONAL_VARIANT must differ from VARIANT"; exit 1; }
+	@for file in 6_1_fill.odb 6_1_fill.sdc 6_final.def 6_final.v 1_2_yosys.sdc; do \
+	  test -s $(ECO_BASE_RESULTS)/$$file || { echo "FAIL  no $$file in $(ECO_BASE_RESULTS)"; exit 1; }; \
+	done
+	rm -rf $(ECO_FUNCTIONAL_RESULTS) $(ECO_FUNCTIONAL_LOGS) $(ECO_FUNCTIONAL_REPORTS) $(ECO_FUNCTIONAL_DIR)
+	mkdir -p $(ECO_FUNCTIONAL_RESULTS) $(ECO_FUNCTIONAL_LOGS) $(ECO_FUNCTIONAL_DIR) $(dir $(ECO_START_DEF))
+	cp $(ECO_BASE_RESULTS)/6_final.def $(ECO_START_DEF)
+	cp $(NETLIST) $(ECO_FUNCTIONAL_RESULTS)/1_2_yosys.v
+	for file in 1_2_yosys.sdc mullan_rxe_common.sdc 5_route.sdc; do \
+	  cp $(ECO_BASE_RESULTS)/$$file $(ECO_FUNCTIONAL_RESULTS)/$$file || exit 1; \
+	done
+	@date -u +'step  start %H:%M:%S'
+	/usr/bin/time -f 'patch %e s, peak %M kB' -o $(ECO_FUNCTIONAL_DIR)/patch.time \
+	  $(PYTHON) scripts/eco_rewire.py --routed $(ECO_BASE_RESULTS)/6_final.v --new $(NETLIST) \
+	  --liberty $(LAYOUT_LIBS) --patch $(ECO_FUNCTIONAL_DIR)/patch.txt --summary $(ECO_FUNCTIONAL_DIR)/patch.json \
+	  --vectors $(ECO_REWIRE_VECTORS) --seeds $(ECO_REWIRE_SEEDS) \
+	  > $(ECO_FUNCTIONAL_DIR)/patch.log 2>&1 || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/patch.log; echo "FAIL  patch"; exit 1; }
+	@grep -E '^eco_rewire: ' $(ECO_FUNCTIONAL_DIR)/patch.log
+	$(PYTHON) scripts/eco_frozen_except.py --summary $(ECO_FUNCTIONAL_DIR)/patch.json \
+	  > $(ECO_FUNCTIONAL_DIR)/frozen_except.toml
+	ECO_SOURCE=$(abspath $(ECO_BASE_RESULTS)) ECO_PATCH=$(abspath $(ECO_FUNCTIONAL_DIR))/patch.txt \
+	ECO_REPORTS=$(abspath $(ECO_FUNCTIONAL_DIR)) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
+	  /usr/bin/time -f 'layout patch %e s, peak %M kB' -o $(ECO_FUNCTIONAL_DIR)/eco.time \
+	  $(eco_functional_flow) run RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  > $(ECO_FUNCTIONAL_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/eco.log; echo "FAIL  layout patch (see $(ECO_FUNCTIONAL_DIR)/eco.log)"; exit 1; }
+	@test -s $(ECO_FUNCTIONAL_RESULTS)/6_1_fill.odb || { echo "FAIL  the layout patch wrote no database"; exit 1; }
+	mkdir -p $(ECO_FUNCTIONAL_REPORTS)
+	$(PYTHON) scripts/eco_scan_chains.py --chains $(subst /results/,/reports/,$(ECO_BASE_RESULTS))/scan_chains.txt \
+	  --summary $(ECO_FUNCTIONAL_DIR)/patch.json --inserted $(ECO_FUNCTIONAL_DIR)/scan_insertions.txt \
+	  --out $(ECO_FUNCTIONAL_REPORTS)/scan_chains.txt > $(ECO_FUNCTIONAL_DIR)/scan_chains.log \
+	  || { cat $(ECO_FUNCTIONAL_DIR)/scan_chains.log; echo "FAIL  scan chain report"; exit 1; }
+	/usr/bin/time -f 'report and GDS %e s' -o $(ECO_FUNCTIONAL_DIR)/final.time \
+	  $(eco_functional_flow) do-6_report do-gds > $(ECO_FUNCTIONAL_DIR)/final.log 2>&1 \
+	  || { tail -n 30 $(ECO_FUNCTIONAL_DIR)/final.log; echo "FAIL  report or GDS of $(ECO_FUNCTIONAL_VARIANT)"; exit 1; }
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
+	  test -s $(ECO_FUNCTIONAL_RESULTS)/$$file || { echo "FAIL  $(ECO_FUNCTIONAL_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	@grep -E '^eco: ' $(ECO_FUNCTIONAL_DIR)/eco.log
+	@cat $(ECO_FUNCTIONAL_DIR)/patch.time $(ECO_FUNCTIONAL_DIR)/eco.time $(ECO_FUNCTIONAL_DIR)/final.time
+	@echo "eco-rewire PASS  $(ECO_FUNCTIONAL_RESULTS)"
