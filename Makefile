@@ -150,25 +150,18 @@ gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
 
-# Release 1.2 is a new layout of the current RTL in release 1.1's outline,
-# floorplan and pins, with a repair round on the routed database, since the
-# functional ECO on release 1.1's layout missed setup (specification
-# section 11.5). Release 1.1 is rebuilt from its commit, and its routed DEF
-# is the start against which sign-off checks the pins and the outline.
-RELEASE_VARIANT      ?= release
-RELEASE_BASE_VARIANT ?= release_base
-RELEASE_SETUP_MARGIN ?= 8
-RELEASE_HOLD_MARGIN  ?= 5
+# Release 1.2 is a functional ECO on release 1.1's routed layout, rebuilt
+# from its commit: scripts/eco_rewire.py writes the RTL change as a few
+# edits of that routed netlist (new registers with small cones, pins moved
+# to new nets) and make eco-rewire places, routes and checks them with
+# every existing cell, pin and clock net of release 1.1 kept (specification
+# section 11.5). Release 1.1's routed DEF is the start against which
+# sign-off checks what was kept.
+RELEASE_VARIANT ?= release
 
 release-layout: previous-layout
-	mkdir -p $(dir $(ECO_START_DEF))
-	cp $(PREVIOUS_RESULTS)/6_final.def $(ECO_START_DEF)
-	$(MAKE) --no-print-directory gds VARIANT=$(RELEASE_BASE_VARIANT)
-	$(MAKE) --no-print-directory eco VARIANT=$(RELEASE_BASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT) \
-	  ECO_SETUP_MARGIN=$(RELEASE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
-	mkdir -p $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)
-	cp $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_BASE_VARIANT)/scan_chains.txt \
-	  $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)/scan_chains.txt
+	$(MAKE) --no-print-directory eco-rewire ECO_FUNCTIONAL_VARIANT=$(RELEASE_VARIANT) \
+	  ECO_BASE_RESULTS=$(PREVIOUS_RESULTS)
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The run's figures go to runs/signoff.csv. The views

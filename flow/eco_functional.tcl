@@ -96,6 +96,7 @@ set reconnected 0
 set clock_hookups {}
 set test_hookups {}
 set scan_flops {}
+set near_hints [dict create]
 set handle [open $patch_file]
 while {[gets $handle line] >= 0} {
   if {[string trim $line] eq ""} {
@@ -159,6 +160,9 @@ while {[gets $handle line] >= 0} {
     scan {
       lappend scan_flops $first
     }
+    near {
+      dict set near_hints $first [lrange $line 2 end]
+    }
     default {
       error "eco: patch line not understood: $line"
     }
@@ -203,6 +207,11 @@ if {$start_spares > 0} {
 # Placement
 # ----------------------------------------------------------------------------
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc new_instances {} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -246,6 +255,22 @@ proc pin_centroid {inst} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# A cell that the patch places near other cells starts at the centre of
+# those, so that a new load of a late net sits beside its driver.
+dict for {name anchors} $near_hints {
+  set inst [find_object Inst $name]
+  set x 0.0
+  set y 0.0
+  foreach anchor $anchors {
+    lassign [centre [find_object Inst $anchor]] cx cy
+    set x [expr {$x + $cx / [llength $anchors]}]
+    set y [expr {$y + $cy / [llength $anchors]}]
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Cells fed only by other new cells are placed in a later pass.
 set unplaced [lmap inst [new_instances] {expr {[$inst getPlacementStatus] eq "NONE" ? $inst : [continue]}}]
 set core [$block getCoreArea]
@@ -276,10 +301,6 @@ while {[llength $unplaced] > 0} {
 # Clock, test enable and scan of added registers and gates
 # ----------------------------------------------------------------------------
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
 
 proc nearest {point insts} {
   lassign $point x y
@@ -760,6 +781,14 @@ puts "eco: removed [join $removed { }]"
 if {[llength $resized] > 0} {
   puts "eco: resized existing cells [join $resized { }]"
 }
+
+# The latest and the shortest paths after the round, for the record.
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end \
+  > $reports_dir/eco_late_paths.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  >> $reports_dir/eco_late_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $reports_dir/eco_early_paths.rpt
 
 # Slack may fall from the base figure only while it stays above the margin.
 set worse {}
