@@ -109,7 +109,13 @@ while {[gets $handle line] >= 0} {
       if {$master eq "NULL"} {
         error "eco: no master $second for $first"
       }
-      if {[$block findInst $first] ne "NULL" || [odb::dbInst_create $block $master $first] eq "NULL"} {
+      # The database holds the netlist's names with '/', '[' and ']'
+      # escaped, as read from the synthesis netlist. A new cell named like
+      # a register of that netlist takes the same form, or sign-off's
+      # timing reads its pins as hierarchical and finds no parasitics on
+      # its nets.
+      set stored [string map {/ \\/ [ \\[ ] \\]} $first]
+      if {[$block findInst $first] ne "NULL" || [odb::dbInst_create $block $master $stored] eq "NULL"} {
         error "eco: instance $first exists already"
       }
     }
