@@ -22,9 +22,9 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.2 of the block. Release 1.2 is a new layout
-of the release 1.2 RTL in the outline, floorplan and pins of release 1.1
-(section 11). The figures come from layout run 021.
+These notes are for release 1.2 of the block. Release 1.2 is a functional
+ECO on the routed layout of release 1.1 (section 11). The figures come from
+layout run 022.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -184,10 +184,46 @@ follows.
 5.3 Spare cells
 ---------------
 
-Release 1.2 holds no spare cells. Release 1.1's 2,808 spare cells were
-added by its functional ECO round, and release 1.2 is placed and routed
-anew (section 11), so a fix in the metal layers alone is not prepared in
-this release.
+Release 1.2 holds the 2,808 spare cells that release 1.1's ECO round
+added for a later fix in the metal layers alone. Release 1.2's ECO used
+none of them and moved none ("Mullan-RXE specification", section 11.5), so
+the list below is release 1.1's, unchanged. They stand in 216 clusters, one at the centre of each tile of a grid
+of 22 by 16 tiles (10.78 by 10.46 um) over the core, except tiles that lie
+mostly over the macro row or its channels. 176 clusters lie in the band
+below the macro row and 40 in the rows east of it, and no point of a tile
+is more than 10.6 um (x plus y) from its cluster. Each cluster ties its
+inputs to its own TIEHIx1 and TIELOx1 cells, on the nets
+``spare_xCCyRR_one`` and ``spare_xCCyRR_zero``, and leaves its outputs
+open. The spares, their tie cells and the tie nets are marked dont_touch.
+The flops' clock pins are tied low, so the flops are no clock sinks and are
+untimed until used. Instance names are ``spare_xCCyRR_KIND``, where CC and
+RR count the tile's column and row from the southwest corner. A fix clears
+dont_touch on the cells that it uses, moves their inputs from the tie nets
+to its signals and connects their outputs. Every cluster holds the kit
+below, all in RVT.
+
+.. table:: Kit of one spare cluster
+
+   ========== ======================= ===== =======================
+   kind       cell                    count inputs tied
+   ========== ======================= ===== =======================
+   flop       ``SDFHx1_ASAP7_75t_R``  1     low (CLK, D, SE, SI)
+   ao22       ``AO22x1_ASAP7_75t_R``  1     high
+   aoi21      ``AOI21x1_ASAP7_75t_R`` 1     low
+   oai21      ``OAI21x1_ASAP7_75t_R`` 1     low
+   nand2      ``NAND2x1_ASAP7_75t_R`` 1     low
+   nor2       ``NOR2x1_ASAP7_75t_R``  1     high
+   and2       ``AND2x2_ASAP7_75t_R``  1     low
+   or2        ``OR2x2_ASAP7_75t_R``   1     high
+   buf        ``BUFx2_ASAP7_75t_R``   1     high
+   inv        ``INVx1_ASAP7_75t_R``   2     low
+   tiehi      ``TIEHIx1_ASAP7_75t_R`` 1
+   tielo      ``TIELOx1_ASAP7_75t_R`` 1
+   ========== ======================= ===== =======================
+
+The 2,808 cells take 286.6 um2 and leak 2.77 uW at SS and 0.25 uW at TT.
+The library has no 2:1 multiplexer, so the AO22 with an inverter on the
+select serves as one.
 
 6 Power grid
 ============
@@ -364,10 +400,14 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 The limits below were found by the runs of releases 1.0 to 1.2 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 11.4 ps at SS (run 021), reached by
-  the repair round from -10.4 ps after the flow. Hold inside the block is
-  8.1 ps at FF. Timing the block flat inside the chip
-  can read hold a few picoseconds worse than the block alone.
+- The setup slack inside the block is 3.9 ps at SS (run 022; release 1.1
+  had 3.6 ps). Hold inside the block is 9.0 ps at FF. Timing the block flat
+  inside the chip can read hold a few picoseconds worse than the block
+  alone.
+- The ECO's ``u_context/entry_found`` registers hang on existing leaf
+  nets some way from their other sinks: the clock slew at TT is 55.8 ps
+  (limit 60) and the ``clk`` insertion 346.0 ps at SS (limit 350) at
+  ``entry_found[6]`` (run 022).
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. Without a driver, the SS model session reads -1.7 ps of
   hold at ``u_ingress/input_user[7]``, and with ``BUFx2_ASAP7_75t_L`` the
@@ -385,12 +425,14 @@ not in the generated table, which lists only sign-off's items.
 ===========================
 
 Release 1.2 mends three faults of the candidate reports (design review,
-section 4). A functional ECO on the layout of release 1.1 missed setup, so
-release 1.2 was placed and routed anew in release 1.1's outline, floorplan
-and pins ("Mullan-RXE specification", section 11.5). Sign-off's ``frozen``
-check compares its pins, pin order, outline and ports with the routed
-layout of release 1.1, rebuilt from its commit. The changes that reach the
-chip are listed below.
+section 4). It was made by a functional ECO on the routed layout of release
+1.1, which was rebuilt from its commit and found identical to run 020's
+("Mullan-RXE specification", section 11.5). Every cell of release 1.1
+stands where it stood, and sign-off's ``frozen`` check compares the
+placement, pins, pin order, outline, clock tree and ports of release 1.2
+with release 1.1's. An earlier build of release 1.2 (run 021), a new
+placement in release 1.1's outline, is replaced by this one; its views are
+not to be used. The changes that reach the chip are listed below.
 
 .. table:: Release 1.2 against release 1.1
 
@@ -401,17 +443,19 @@ chip are listed below.
    pins and pin order               unchanged, checked by ``frozen``; the abstract LEF is byte for
                                     byte the one of release 1.1
    supply pins, straps and bumps    unchanged
-   clock pin                        unchanged; the tree is built anew, so insertion and skew are
-                                    those of section 3.2
+   clock pins and clock tree        unchanged, checked by ``frozen``; no cell of the tree changed
+                                    or moved; 10 added registers join existing leaves and two added
+                                    clock gates, with 40 registers behind them, join the leaf of the
+                                    report registers' gates
    function                         the reports of one connection keep their stream order when
                                     another connection's report comes while one waits; a READ
                                     between the two segments of a header after a flagged record
                                     gives the reason-2 candidate; a READ, REKEY or rejected command
                                     inside a flagged record no longer makes it end as application
                                     data ("Mullan-RXE interface", section 5.4)
-   timing views                     new Liberty files at SS, TT and FF, netlist and SDC of both
-                                    modes
-   spare cells                      none (section 5.3)
+   timing views                     new Liberty files at SS, TT and FF, a new netlist and shift
+                                    SDC; the func SDC is unchanged
+   spare cells                      release 1.1's 2,808, none used (section 5.3)
    ================================ =================================================================
 
 Firmware needs no change. A report can now also be lost, with the overflow

@@ -948,8 +948,8 @@ report slot, a flag for each of the eight entries of the in-flight table,
 and the registered clear of the flags. Its synthesis gives 67,956 cells
 and 14,236 registers. The 653 clock gates of release 1.1 stay, with the
 same registers behind them, and synthesis adds two, for the input slot.
-Release 1.2 lays it out anew in release 1.1's outline and pins, since a
-functional ECO on release 1.1's layout missed setup (section 11.5).
+Release 1.2 carries it into release 1.1's routed layout by a functional
+ECO that rewires the routed netlist (section 11.5).
 
 11.2 Macro row
 --------------
@@ -1143,22 +1143,69 @@ setup by 33.9 ps at SS after the repair at placement, on the path from
 ``rseq[5]`` through the increment to ``rseq[63]``. The mark therefore lives in the context
 manager, whose paths have more slack.
 
-A functional ECO, made as release 1.1's was, was tried instead: the cones
-that differ are patched into the routed database, new cells take free
-sites with every existing cell locked, new flops join the scan chains and
-existing clock leaves, and only new cells and nets are repaired and
-routed. No form of the change met setup at SS in it (record 021, 28 to
-102 ps short), because the patch rebuilds each differing cone from the new
-synthesis, and the cones that the fix must touch, the flags of the
-in-flight table and the queue's push, end paths with 15 to 48 ps of slack
-in release 1.1's layout.
+A functional ECO, made as release 1.1's was, was tried next: the cones
+that differ between the two syntheses are copied into the routed database,
+new cells take free sites with every existing cell locked, new flops join
+the scan chains and existing clock leaves, and only new cells and nets are
+repaired and routed. No form of the change met setup at SS in it (record
+021, 28 to 102 ps short), because the copy rebuilds each differing cone
+from the new synthesis, and the cones that the fix must touch, the flags of
+the in-flight table and the queue's push, end paths with 11 to 48 ps of
+slack in release 1.1's layout.
 
-Release 1.2 is therefore placed and routed anew in release 1.1's outline,
-floorplan and pins, and a repair round on the routed database closes what
-the flow leaves (record 021). Sign-off's ``frozen`` check keeps the pins,
-their order, the outline and the ports of release 1.1. The new layout has
-no spare cells, since the flow adds them only in the functional ECO round,
-so the spare list of release 1.1 does not carry over.
+Release 1.2 is therefore a functional ECO of another form: the RTL change
+is written as edits of release 1.1's routed netlist itself
+(``scripts/eco_rewire.py``), and no existing cone is rebuilt. The change
+reads, term by term, as below.
+
+.. table:: The change as edits of release 1.1's routed netlist
+
+   ============================= ==================================================================
+   RTL term                      edit
+   ============================= ==================================================================
+   input slot (41 registers)     new registers; the 40 data bits behind two new clock gates on
+                                 the leaf of the report slot's gates, enabled by ``report_valid``;
+                                 each report-slot register's data pin moves from the tracker's
+                                 bit to an inverter of the input slot's bit
+   ``report_move``               two new gates (OA21, NOR2) from the nets that ``report_q``'s
+                                 cone already reads: ``report_q``, the search of flagged entries
+                                 (``report_blocked``) and ``flag_post``
+   report slot                   ``report_q``'s cone and the report slot's two gate enables take
+                                 ``report_move`` where they took ``report_valid``
+   queue push                    the two push cones' ``report_valid`` pins are tied to the value
+                                 that removes the term
+   ``report_lost``               a NOR3, ORed in at ``cand_overflow``'s data pin (AO21)
+   ``entry_found`` (8)           new registers, each with its own comparator of the entry's
+                                 connection against the tracker's report connection; each XOR
+                                 stands beside its entry register
+   ``pending_write[2]``          the new branch (SeqModify, an update, TRACK, no confirm, no
+                                 report since the flag) ORed in at its data pin
+   ``clear_flags_q``             a new register with its decode; the inverter that carried the
+                                 old clear (SeqFinish and no update) to the ``entry_bad`` cones
+                                 takes its output instead
+   ============================= ==================================================================
+
+Each edit puts at most two gates on an existing path, and only on paths
+with margin. In release 1.1's layout the report slot's gate enables had
+640 ps of slack (they read a register), ``report_q``'s data pin 71 ps, and
+the two data pins that gain an OR 76 and 170 ps; after the ECO they have
+57, 29, 46 and 139 ps at SS (record 022). The old clear came from a
+decode; its replacement is a register output, which is earlier. Otherwise
+only the new loads cost existing paths time: ``report_blocked`` and
+``flag_post`` each take one gate input, and each entry connection register
+one XOR input beside it. A first trial with the XORs placed between the
+entries and the tracker put 3.4 fF on a register output and lost 48 ps on
+a tracker path (record 022).
+
+The script checks each cell and net that it names before it writes the
+patch, and compares the patched netlist with the new synthesis by
+simulation before layout; sign-off's ``equiv`` is the proof. The layout
+round is release 1.1's: new cells in free sites, every existing cell
+locked, the spares kept, only new cells and nets repaired, touched nets
+rerouted, and late paths mended by faster flavours of their cells in place.
+No spare cell is used, since the change needs 50 flops with two clock gates
+and comparators far beyond the kit of any cluster in reach (table above),
+so the spare list of section 11.4 stands for release 1.2.
 
 12 Clock tree and gating
 ========================

@@ -18,3 +18,4 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 019,GDS and whole sign-off (release 1.0),3.3,0.0,10.6,1,0,22661
 020,functional ECO on run 019 and whole sign-off (release 1.1),3.6,0.0,10.7,not read,0,22956
 021,new layout in release 1.1's outline, repair round and whole sign-off (release 1.2),11.4,0.0,8.1,not read,0,22626
+022,rewiring ECO on run 020 and whole sign-off (release 1.2 replacing run 021),3.9,0.0,9.0,not read,0,22993
