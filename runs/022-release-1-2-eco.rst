@@ -310,6 +310,10 @@ in 29.8 minutes.
   of the final netlist against the synthesis, and ``rtl`` against the
   RTL. The patch names cells and nets of release 1.1's routed netlist and
   holds only for a rebuild with release 1.1's checksum.
+- ``rtl`` passed with the note ``not a full proof: 35 of 43960 compare
+  points rest on 20000 random cycles`` (bits of ``u_pdu.beat_data_crc``);
+  earlier runs had 27 to 43 such points. ``equiv`` proves every point,
+  with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left out.
 - The new ``entry_found`` registers sit away from the leaf nets that clock
   them (clock slew 55.8 of 60 ps, insertion 346.0 of 350 ps at SS).
   Placing them beside the ``entry_bad`` registers was not tried.
