@@ -207,9 +207,10 @@ with a plain ``/`` and brackets, where the database holds the synthesis
 registers as ``u_context\/...\[0\]``; sign-off's timing read their pins as
 hierarchical, and the 108 nets were those that reach a new register. The
 round now creates new cells in the escaped form (``59012d1``). The routed
-geometry and the timing did not change, the DEF only in the names
-(``9197e41c...``), and of the views only the netlist. That run was stopped
-during its sign-off; its other 27 checks had passed.
+geometry and the round's own figures did not change, the DEF only in the
+names (``9197e41c...``), and of the views only the netlist. That run's
+sign-off ended ``SIGNOFF FAIL ... 27 passed; failed: power, ir,
+parasitics``, and the run was stopped during its project checks.
 
 ``make signoff THREADS=4`` then ran in a new fresh clone of ``59012d1``
 beside the working checkout, as one command:
