@@ -139,3 +139,43 @@ rc-compare:
 	$(PYTHON) scripts/rc_compare.py paths --side min --flow $(RC_DIR)/FF_flow.tsv --signoff $(RC_DIR)/FF_signoff.tsv \
 	  || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Power of every instance in each window (power_breakdown.tcl), sorted into
+# the classes of the specification's power section; hold buffers by the
+# class of path they serve at FF, and flavours by setup slack at SS
+# (hold_buffers.tcl). Reads the windows of power-activity.
+BREAKDOWN_DIR ?= $(CHECKS_DIR)/breakdown
+
+breakdown_run = MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_LEFS='$(CHECK_LEFS)' \
+	MULLAN_NETLIST=$(FINAL_NETLIST) MULLAN_TOP=$(TOP) MULLAN_SPEF=$(POWER_SPEF) \
+	MULLAN_SDC=constraints/mullan_rxe_func.sdc MULLAN_NAMES=$(POWER_DIR)/names.txt \
+	MULLAN_SAIF=$(POWER_DIR)/$(1).saif MULLAN_SCOPE=mullan_rxe_tb/dut MULLAN_TABLE=$(BREAKDOWN_DIR)/$(1).tsv \
+	$(OPENROAD) -no_splash -exit -threads 1 scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/$(1).log 2>&1 \
+	|| { tail -n 3 $(BREAKDOWN_DIR)/$(1).log; exit 1; }
+
+hold_run = MULLAN_MODE=$(1) MULLAN_LIBS='$(call corner_libs,$(2))' MULLAN_LEFS='$(CHECK_LEFS)' \
+	MULLAN_NETLIST=$(FINAL_NETLIST) MULLAN_TOP=$(TOP) MULLAN_SPEF=$(FINAL_SPEF) \
+	MULLAN_SDC=constraints/mullan_rxe_func.sdc MULLAN_TABLE=$(BREAKDOWN_DIR)/$(1).tsv \
+	$(OPENROAD) -no_splash -exit -threads 1 scripts/hold_buffers.tcl > $(BREAKDOWN_DIR)/$(1).log 2>&1 \
+	|| { tail -n 3 $(BREAKDOWN_DIR)/$(1).log; exit 1; }
+
+.PHONY: power-breakdown hold-classes
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@test -s $(POWER_DIR)/workload.saif || { echo "FAIL  no $(POWER_DIR)/workload.saif (run power-activity first)"; exit 1; }
+	@( $(call breakdown_run,idle) ) & ( $(call breakdown_run,quarter) ) & ( $(call breakdown_run,workload) ) & wait
+	$(PYTHON) scripts/power_breakdown.py --netlist $(FINAL_NETLIST) --names $(POWER_DIR)/names.txt \
+	  $(addprefix --lib ,$(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(call corner_libs,SS))) \
+	  idle=$(BREAKDOWN_DIR)/idle.tsv=$(POWER_DIR)/idle.saif quarter=$(BREAKDOWN_DIR)/quarter.tsv=$(POWER_DIR)/quarter.saif \
+	  full=$(BREAKDOWN_DIR)/workload.tsv=$(POWER_DIR)/workload.saif | tee $(BREAKDOWN_DIR)/breakdown.txt
+
+hold-classes:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@( $(call hold_run,hold,FF) ) & ( $(call hold_run,vt,SS) ) & wait
+	$(PYTHON) scripts/hold_classes.py --hold $(BREAKDOWN_DIR)/hold.tsv --vt $(BREAKDOWN_DIR)/vt.tsv \
+	  | tee $(BREAKDOWN_DIR)/hold_classes.txt

@@ -13,6 +13,11 @@ IDLE_LIMIT_PCT = 15.0
 QUARTER_LIMIT_PCT = 40.0
 ANNOTATED_PCT = 95.0
 
+# Release 1.3's targets of standard-cell power at SS (specification,
+# section Power): 10%, 20% and 15% below release 1.2's 23.19, 3.10 and
+# 6.97 mW in the same windows.
+TARGET_MW = {"full": 20.87, "idle": 2.48, "quarter": 5.92}
+
 
 def fail(message):
     print(f"FAIL  {message}")
@@ -110,6 +115,13 @@ for name, limit in (("idle", IDLE_LIMIT_PCT), ("quarter", QUARTER_LIMIT_PCT)):
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  {name:<8} cells      {1e3 * cells[name]:8.4f} mW  "
           f"{share:5.1f} % of full load  limit {limit:.0f} %")
+
+for name in ("full", "idle", "quarter"):
+    value = 1e3 * cells[name]
+    ok = value <= TARGET_MW[name]
+    failures += not ok
+    print(f"{'PASS' if ok else 'FAIL'}  {name:<8} target     {value:8.4f} mW  "
+          f"target at most {TARGET_MW[name]:.2f} mW")
 
 total, macros = results["full"][1], results["full"][2]
 print(f"note  full     cells      {1e3 * cells['full']:8.4f} mW  total {1e3 * total:.4f} mW, "
