@@ -37,12 +37,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Register enables become kit ICGs of up to 32 bits each. Their test enable
-# is tied low here and is joined to test_mode by the scan step. The egress
-# registers that drive the m_axis ports are gated too, since the tree
-# balances gated branches against the free ones and their launch is not
-# later for it.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32
+# Register enables become kit ICGs of up to 128 bits each; the layout
+# builds a small tree behind the wider ones. Every gate's clock pin toggles
+# in every window, and 32 bits a gate left 655 of them, 0.3 mW in idle with
+# their share of the tree above. Their test enable is tied low here and is
+# joined to test_mode by the scan step. The egress registers that drive the
+# m_axis ports are gated too, since the tree balances gated branches
+# against the free ones and their launch is not later for it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 128
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
