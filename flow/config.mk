@@ -84,19 +84,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 
 # The trunk from the clk pin to the centre of the logic band is built in
 # the hook on M6 and M7. Below it the tree is sized by load from four
-# buffers, with leaves aimed at 60 ps at SS (about 45 ps at TT, where
-# sign-off allows 60), and its skew bounded so that the builder spends none
-# of it on timing.
+# buffers, and its skew bounded so that the builder spends none of it on
+# timing. The root of the net behind each clock gate is chosen from the
+# same four by its load: a fixed BUFx12f there took 2.3 fJ a cycle and
+# 2.26 fF of the gate's load for a net of 32 registers or fewer. Leaves
+# are aimed at 72 ps at SS, where release 1.2 aimed at 60: the tree then
+# needs fewer and smaller buffers, 0.27 mW less in idle, and measures
+# 53.9 ps at TT, where sign-off allows 60 (record 023).
 export PRE_CTS_TCL           = $(FLOW_SOURCE)/pre_cts.tcl
-export CTS_ARGS              = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                               -root_buf BUFx12f_ASAP7_75t_L -max_skew 50 -max_slew 60
+CTS_BUFFERS                  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS              = -buf_list {$(CTS_BUFFERS)} -root_buf {$(CTS_BUFFERS)} -max_skew 50 -max_slew 72
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Port budgets follow the built tree, so the SDC is read again after it and
-# repair runs from the hook.
+# repair runs from the hook. Hold is repaired to the SDC's 8 ps of
+# uncertainty and no further: the flow's routed extraction reads hold at FF
+# within 1.7 ps of sign-off's (record 018), and the repair round on the
+# routed database keeps 2 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SOURCE)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 0
 
 # ----------------------------------------------------------------------------
 # Routing
