@@ -150,18 +150,25 @@ gds: flow-inputs
 	$(layout) $(abspath $(FLOW_RESULTS))/6_final.gds
 	$(call write_def,6_final)
 
-# Release 1.2 is a functional ECO on release 1.1's routed layout, rebuilt
-# from its commit: scripts/eco_rewire.py writes the RTL change as a few
-# edits of that routed netlist (new registers with small cones, pins moved
-# to new nets) and make eco-rewire places, routes and checks them with
-# every existing cell, pin and clock net of release 1.1 kept (specification
-# section 11.5). Release 1.1's routed DEF is the start against which
-# sign-off checks what was kept.
-RELEASE_VARIANT ?= release
+# Release 1.3 is a new layout of release 1.2's RTL in the same outline,
+# floorplan, pins and grid, built for power (specification sections 12 and
+# 14): the flow lays it out as variant release_base, and the repair round
+# on the routed database (make eco) closes what the final extraction leaves
+# with the margins below, as variant release. The abstract LEF carries only
+# the outline, the pins and the blockages, and sign-off's rebuilt check
+# holds it equal to the committed one, which is release 1.2's.
+RELEASE_VARIANT      ?= release
+RELEASE_BASE_VARIANT ?= release_base
+RELEASE_SETUP_MARGIN ?= 8
+RELEASE_HOLD_MARGIN  ?= 2
 
-release-layout: previous-layout
-	$(MAKE) --no-print-directory eco-rewire ECO_FUNCTIONAL_VARIANT=$(RELEASE_VARIANT) \
-	  ECO_BASE_RESULTS=$(PREVIOUS_RESULTS)
+release-layout:
+	$(MAKE) --no-print-directory gds VARIANT=$(RELEASE_BASE_VARIANT)
+	$(MAKE) --no-print-directory eco VARIANT=$(RELEASE_BASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT) \
+	  ECO_SETUP_MARGIN=$(RELEASE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
+	mkdir -p $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)
+	cp $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_BASE_VARIANT)/scan_chains.txt \
+	  $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)/scan_chains.txt
 
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did. The run's figures go to runs/signoff.csv. The views

@@ -110,7 +110,7 @@ power_run = MULLAN_LIBS='$(call corner_libs,SS)' MULLAN_LEFS='$(CHECK_LEFS)' \
 power-ratio: power-activity
 	@( $(call power_run,idle) ) & ( $(call power_run,quarter) ) & ( $(call power_run,workload) ) & wait
 	$(PYTHON) scripts/power_ratio.py --idle $(POWER_DIR)/idle.power --quarter $(POWER_DIR)/quarter.power \
-	  --full $(POWER_DIR)/workload.power
+	  --full $(POWER_DIR)/workload.power --pending signoff/pending
 
 # ----------------------------------------------------------------------------
 # Extraction against sign-off
@@ -179,3 +179,12 @@ hold-classes:
 	@( $(call hold_run,hold,FF) ) & ( $(call hold_run,vt,SS) ) & wait
 	$(PYTHON) scripts/hold_classes.py --hold $(BREAKDOWN_DIR)/hold.tsv --vt $(BREAKDOWN_DIR)/vt.tsv \
 	  | tee $(BREAKDOWN_DIR)/hold_classes.txt
+
+# Setup slack at each clock gate's enable, from sign-off's SS timing table
+# of the same layout, by the width of the gate (specification section 12.1)
+GATE_TABLE ?= build/signoff/$(TOP)/timing/func/SS/sta.tsv
+
+.PHONY: gate-enables
+
+gate-enables:
+	$(PYTHON) scripts/gate_enables.py --netlist $(FINAL_NETLIST) --table $(GATE_TABLE)

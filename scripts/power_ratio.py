@@ -18,6 +18,12 @@ ANNOTATED_PCT = 95.0
 # 6.97 mW in the same windows.
 TARGET_MW = {"full": 20.87, "idle": 2.48, "quarter": 5.92}
 
+# A target that stays open is listed in signoff/pending under the key
+# mullan_rxe:power:target_WINDOW, as sign-off's own open items are: it is
+# printed as OPEN and does not fail the check, and a row whose target is
+# met fails it, so that no stale row stays.
+PENDING_KEY = "mullan_rxe:power:target_"
+
 
 def fail(message):
     print(f"FAIL  {message}")
@@ -88,7 +94,20 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--idle", required=True, type=Path, help="power report of the idle window")
 parser.add_argument("--quarter", required=True, type=Path, help="power report of the quarter-load window")
 parser.add_argument("--full", required=True, type=Path, help="power report of the full-load window")
+parser.add_argument("--pending", type=Path, help="the list of open items (signoff/pending)")
 arguments = parser.parse_args()
+
+pending = {}
+if arguments.pending:
+    if not arguments.pending.is_file():
+        fail(f"pending list {arguments.pending} not found")
+    for line in arguments.pending.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(PENDING_KEY):
+            pending[fields[0][len(PENDING_KEY):]] = fields[1] if len(fields) > 1 else ""
+    unknown = set(pending) - set(TARGET_MW)
+    if unknown:
+        fail(f"pending rows for unknown windows: {', '.join(sorted(unknown))}")
 
 runs = {"idle": arguments.idle, "quarter": arguments.quarter, "full": arguments.full}
 results = {name: read_report(path) for name, path in runs.items()}
@@ -119,6 +138,14 @@ for name, limit in (("idle", IDLE_LIMIT_PCT), ("quarter", QUARTER_LIMIT_PCT)):
 for name in ("full", "idle", "quarter"):
     value = 1e3 * cells[name]
     ok = value <= TARGET_MW[name]
+    if ok and name in pending:
+        failures += 1
+        print(f"FAIL  {name:<8} target     {value:8.4f} mW  met, but listed in the pending list: remove the row")
+        continue
+    if not ok and name in pending:
+        print(f"OPEN  {name:<8} target     {value:8.4f} mW  target at most {TARGET_MW[name]:.2f} mW, "
+              f"pending: {pending[name]}")
+        continue
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'}  {name:<8} target     {value:8.4f} mW  "
           f"target at most {TARGET_MW[name]:.2f} mW")

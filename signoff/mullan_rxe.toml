@@ -156,45 +156,19 @@ reason = "resets asserted asynchronously at the pins, each through a two-stage s
 # shifts the scan chains, so an entry there matches nothing and fails.
 
 # ----------------------------------------------------------------------------
-# Release 1.2 against release 1.1
+# Release 1.3, drop-in for release 1.2
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is a functional ECO on release 1.1's routed layout, rebuilt
-# from its commit (specification section 11.5). make release-layout copies
-# release 1.1's routed DEF to the start path. Every cell of release 1.1
-# keeps its place and the clock tree its cells and nets; the registers and
-# the two clock gates that the change adds join existing clock nets, and
-# two hold buffers that the change leaves without a load are removed. The
-# list below is what scripts/eco_frozen_except.py writes from the patch.
-[frozen]
-start  = "build/eco/start/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
-reason = "a functional ECO keeps every cell, pin and clock net of release 1.1 in place; the patch adds registers, two clock gates and their logic in free sites and removes only two hold buffers that it leaves without a load"
-except = [
-  "u_context/clockgate$_33", "u_context/clockgate$_34", "u_context/clear_flags_q$_SDFF_PP0_",
-  "u_context/entry_found[0]$_SDFF_PP0_", "u_context/entry_found[1]$_SDFF_PP0_",
-  "u_context/entry_found[2]$_SDFF_PP0_", "u_context/entry_found[3]$_SDFF_PP0_",
-  "u_context/entry_found[4]$_SDFF_PP0_", "u_context/entry_found[5]$_SDFF_PP0_",
-  "u_context/entry_found[6]$_SDFF_PP0_", "u_context/entry_found[7]$_SDFF_PP0_",
-  "u_context/report_in_conn_q[0]$_DFFE_PP_", "u_context/report_in_conn_q[1]$_DFFE_PP_",
-  "u_context/report_in_conn_q[2]$_DFFE_PP_", "u_context/report_in_conn_q[3]$_DFFE_PP_",
-  "u_context/report_in_conn_q[4]$_DFFE_PP_", "u_context/report_in_conn_q[5]$_DFFE_PP_",
-  "u_context/report_in_conn_q[6]$_DFFE_PP_", "u_context/report_in_conn_q[7]$_DFFE_PP_",
-  "u_context/report_in_q$_SDFF_PP0_", "u_context/report_in_seq_q[0]$_DFFE_PP_",
-  "u_context/report_in_seq_q[10]$_DFFE_PP_", "u_context/report_in_seq_q[11]$_DFFE_PP_",
-  "u_context/report_in_seq_q[12]$_DFFE_PP_", "u_context/report_in_seq_q[13]$_DFFE_PP_",
-  "u_context/report_in_seq_q[14]$_DFFE_PP_", "u_context/report_in_seq_q[15]$_DFFE_PP_",
-  "u_context/report_in_seq_q[16]$_DFFE_PP_", "u_context/report_in_seq_q[17]$_DFFE_PP_",
-  "u_context/report_in_seq_q[18]$_DFFE_PP_", "u_context/report_in_seq_q[19]$_DFFE_PP_",
-  "u_context/report_in_seq_q[1]$_DFFE_PP_", "u_context/report_in_seq_q[20]$_DFFE_PP_",
-  "u_context/report_in_seq_q[21]$_DFFE_PP_", "u_context/report_in_seq_q[22]$_DFFE_PP_",
-  "u_context/report_in_seq_q[23]$_DFFE_PP_", "u_context/report_in_seq_q[24]$_DFFE_PP_",
-  "u_context/report_in_seq_q[25]$_DFFE_PP_", "u_context/report_in_seq_q[26]$_DFFE_PP_",
-  "u_context/report_in_seq_q[27]$_DFFE_PP_", "u_context/report_in_seq_q[28]$_DFFE_PP_",
-  "u_context/report_in_seq_q[29]$_DFFE_PP_", "u_context/report_in_seq_q[2]$_DFFE_PP_",
-  "u_context/report_in_seq_q[30]$_DFFE_PP_", "u_context/report_in_seq_q[31]$_DFFE_PP_",
-  "u_context/report_in_seq_q[3]$_DFFE_PP_", "u_context/report_in_seq_q[4]$_DFFE_PP_",
-  "u_context/report_in_seq_q[5]$_DFFE_PP_", "u_context/report_in_seq_q[6]$_DFFE_PP_",
-  "u_context/report_in_seq_q[7]$_DFFE_PP_", "u_context/report_in_seq_q[8]$_DFFE_PP_",
-  "u_context/report_in_seq_q[9]$_DFFE_PP_", "eco_1029", "eco_914"
-]
+# Release 1.3 is a new layout of release 1.2's function, in its outline,
+# pins, pin order, ports, macro row, bumps and grid. What the chip sees of
+# it is the abstract LEF (outline, pins and blockages), and the rebuilt
+# check above holds the new one equal, byte for byte, to the committed
+# view, which release 1.2 committed (views/README.rst).
+
+# Standard-cell power at full load, at SS over the workload window: the
+# specification's power section sets it 10% below release 1.2's 23.19 mW.
+# Sign-off reports the SRAMs' power apart (macro_power_mw).
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 20.87
