@@ -19,10 +19,11 @@ ANNOTATED_PCT = 95.0
 TARGET_MW = {"full": 20.87, "idle": 2.48, "quarter": 5.92}
 
 # A target that stays open is listed in signoff/pending under the key
-# mullan_rxe:power_ratio:target_WINDOW, as sign-off's own open items are: it is
-# printed as OPEN and does not fail the check, and a row whose target is
-# met fails it, so that no stale row stays.
-PENDING_KEY = "mullan_rxe:power_ratio:target_"
+# power_ratio:targets:WINDOW, beside sign-off's own open items (whose keys
+# start with the configuration's name): it is printed as OPEN and does not
+# fail the check, and a row whose target is met fails it, so that no stale
+# row stays.
+PENDING_KEY = "power_ratio:targets:"
 
 
 def fail(message):
