@@ -19,3 +19,20 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 020,functional ECO on run 019 and whole sign-off (release 1.1),3.6,0.0,10.7,not read,0,22956
 021,new layout in release 1.1's outline, repair round and whole sign-off (release 1.2),11.4,0.0,8.1,not read,0,22626
 022,rewiring ECO on run 020 and whole sign-off (release 1.2 replacing run 021),3.9,0.0,9.0,not read,0,22993
+023-p0,trial: route (flow of release 1.2 on its RTL),-10.4,not read,8.1,not read,not read,22709
+023-p1a,trial: route (root cells by load),4.5,not read,9.5,not read,not read,22630
+023-p1,trial: stopped at routing (RVT floor 20 ps),not routed,not read,not read,not read,not read,not read
+023-p3,trial: stopped at routing (RVT tiers),not routed,not read,not read,not read,not read,not read
+023-p4,trial: route (gates of 128 bits),-4.3,not read,8.9,not read,not read,22698
+023-p5,trial: stopped at global route (stock power recovery),not routed,not read,not read,not read,not read,not read
+023-p6,trial: route (delay cells for hold),-0.5,not read,8.7,not read,not read,not read
+023-p7,trial: route (SLVT to LVT),-3.9,not read,8.8,not read,not read,not read
+023-p8,trial: route (hold margin 0),-3.8,not read,7.0,not read,not read,22659
+023-p9,trial: stopped at routing (gates of 64 bits),not routed,not read,not read,not read,not read,not read
+023-p10,trial: route (downsizing after the tree),-23.9,not read,8.0,not read,not read,not read
+023-p12,trial: route (leaves aimed at 72 ps),1.5,not read,8.9,not read,not read,22728
+023-p13,trial: route (no BUFx12f in the tree),3.0,not read,6.9,not read,not read,not read
+023-p14,trial: route (leaves aimed at 66 ps),-11.1,not read,6.5,not read,not read,22693
+023-p15,trial: route (p12 at density 0.72),-11.8,not read,7.8,not read,not read,22671
+023-p16,trial: route (p12 at density 0.80),-25.3,not read,6.1,not read,not read,not read
+023,GDS and whole sign-off (release 1.3; new layout and repair round),11.2,0.0,9.0,not read,0,22728
