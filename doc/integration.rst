@@ -22,9 +22,9 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.2 of the block. Release 1.2 is a functional
-ECO on the routed layout of release 1.1 (section 11). The figures come from
-layout run 022.
+These notes are for release 1.3 of the block. Release 1.3 is a new layout
+of release 1.2's function, in release 1.2's outline, pins and grid, built
+for lower power (section 11). The figures come from layout run 023.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -184,46 +184,11 @@ follows.
 5.3 Spare cells
 ---------------
 
-Release 1.2 holds the 2,808 spare cells that release 1.1's ECO round
-added for a later fix in the metal layers alone. Release 1.2's ECO used
-none of them and moved none ("Mullan-RXE specification", section 11.5), so
-the list below is release 1.1's, unchanged. They stand in 216 clusters, one at the centre of each tile of a grid
-of 22 by 16 tiles (10.78 by 10.46 um) over the core, except tiles that lie
-mostly over the macro row or its channels. 176 clusters lie in the band
-below the macro row and 40 in the rows east of it, and no point of a tile
-is more than 10.6 um (x plus y) from its cluster. Each cluster ties its
-inputs to its own TIEHIx1 and TIELOx1 cells, on the nets
-``spare_xCCyRR_one`` and ``spare_xCCyRR_zero``, and leaves its outputs
-open. The spares, their tie cells and the tie nets are marked dont_touch.
-The flops' clock pins are tied low, so the flops are no clock sinks and are
-untimed until used. Instance names are ``spare_xCCyRR_KIND``, where CC and
-RR count the tile's column and row from the southwest corner. A fix clears
-dont_touch on the cells that it uses, moves their inputs from the tie nets
-to its signals and connects their outputs. Every cluster holds the kit
-below, all in RVT.
-
-.. table:: Kit of one spare cluster
-
-   ========== ======================= ===== =======================
-   kind       cell                    count inputs tied
-   ========== ======================= ===== =======================
-   flop       ``SDFHx1_ASAP7_75t_R``  1     low (CLK, D, SE, SI)
-   ao22       ``AO22x1_ASAP7_75t_R``  1     high
-   aoi21      ``AOI21x1_ASAP7_75t_R`` 1     low
-   oai21      ``OAI21x1_ASAP7_75t_R`` 1     low
-   nand2      ``NAND2x1_ASAP7_75t_R`` 1     low
-   nor2       ``NOR2x1_ASAP7_75t_R``  1     high
-   and2       ``AND2x2_ASAP7_75t_R``  1     low
-   or2        ``OR2x2_ASAP7_75t_R``   1     high
-   buf        ``BUFx2_ASAP7_75t_R``   1     high
-   inv        ``INVx1_ASAP7_75t_R``   2     low
-   tiehi      ``TIEHIx1_ASAP7_75t_R`` 1
-   tielo      ``TIELOx1_ASAP7_75t_R`` 1
-   ========== ======================= ===== =======================
-
-The 2,808 cells take 286.6 um2 and leak 2.77 uW at SS and 0.25 uW at TT.
-The library has no 2:1 multiplexer, so the AO22 with an inverter on the
-select serves as one.
+Release 1.3 is a new layout and holds no spare cells. Release 1.2's 2,808
+spares belonged to the layout of releases 1.1 and 1.2, into which the
+functional ECOs placed them. A later fix to release 1.3 needs a functional
+ECO on its routed layout (``make eco-functional``, which can add the same
+spare clusters) or a new layout.
 
 6 Power grid
 ============
@@ -310,7 +275,7 @@ on the chip's tracks, because at an arbitrary offset its M4 pins leave the
 tracks and lose their access points.
 
 The abstract, the Liberty files of the three corners, the netlist and the
-SDC of both modes of release 1.2 are committed in ``views/`` with their
+SDC of both modes of release 1.3 are committed in ``views/`` with their
 generator (``make views`` and ``make views-commit``), and sign-off's
 ``rebuilt`` check finds them equal to the views built from the signed-off
 layout. The GDS (about 110 MB) and the SPEF (about 139 MB a corner) are
@@ -397,22 +362,19 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 10.2 Known limits
 -----------------
 
-The limits below were found by the runs of releases 1.0 to 1.2 and are
+The limits below were found by the runs of releases 1.0 to 1.3 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 3.9 ps at SS (run 022; release 1.1
-  had 3.6 ps). Hold inside the block is 9.0 ps at FF. Timing the block flat
-  inside the chip can read hold a few picoseconds worse than the block
-  alone.
-- The ECO's ``u_context/entry_found`` registers hang on existing leaf
-  nets some way from their other sinks: the clock slew at TT is 55.8 ps
-  (limit 60) and the ``clk`` insertion 346.0 ps at SS (limit 350) at
-  ``entry_found[6]`` (run 022).
+- The setup slack inside the block is 11.2 ps at SS and the hold slack
+  9.0 ps at FF (run 023). Timing the block flat inside the chip can
+  read hold a few picoseconds worse than the block alone.
+- The tree's leaves are aimed at 72 ps of slew at SS. Sign-off's limit of
+  60 ps at TT holds (53.9 ps, run 023); the slow corner's slew at the
+  clock pins is over 60 ps at some registers and is not judged.
 - The input hold figures of the Liberty views assume the port driver of
-  section 2.1. Without a driver, the SS model session reads -1.7 ps of
-  hold at ``u_ingress/input_user[7]``, and with ``BUFx2_ASAP7_75t_L`` the
-  top-level check passes with 31.4 ps at SS and 13.0 ps at FF. An input
-  driven by a faster cell must be checked at the top.
+  section 2.1. With ``BUFx2_ASAP7_75t_L`` the read-back of the views gives
+  73.2 ps of hold at the ingress inputs at SS and 31.4 ps at FF (run 023).
+  An input driven by a faster cell must be checked at the top.
 - The layout reaches 23 nm past the north and south edges of the outline
   (edge rails and pin wires), inside the halo of section 5.2.
 - Every figure on the SRAM macros is an estimate (section 10.1).
@@ -421,8 +383,38 @@ not in the generated table, which lists only sign-off's items.
    :start-after: .. begin limits
    :end-before: .. end limits
 
-11 Changes from release 1.1
+11 Changes from release 1.2
 ===========================
+
+Release 1.3 has release 1.2's RTL and function. It is placed and routed
+anew in release 1.2's outline, floorplan, pins and power grid, with wider
+clock gates, root cells by load behind them and a slower leaf slew aim,
+for lower power ("Mullan-RXE specification", sections 12.1 and 14). The
+chip team can put it in place of release 1.2 without any change on its
+side; the abstract LEF is byte for byte release 1.2's, which sign-off's
+``rebuilt`` check holds. The changes that reach the chip are listed below.
+
+.. table:: Release 1.3 against release 1.2
+
+   ================================ =================================================================
+   item                             release 1.3
+   ================================ =================================================================
+   outline, orientation, halo       unchanged; the abstract LEF is byte for byte release 1.2's
+   pins and pin order               unchanged (abstract LEF)
+   supply pins, straps and bumps    unchanged (abstract LEF, the same grid script)
+   function, registers, firmware    unchanged (release 1.2's RTL)
+   clock tree                       new: 411 bank clock gates of up to 128 registers in place of 663
+                                    of up to 32, with small trees behind the wider ones; insertion
+                                    delay per corner in section 3.2
+   timing views                     new Liberty files at SS, TT and FF, a new netlist and SDC of
+                                    both modes
+   power                            lower in each window (section 7); the drop map is new
+                                    (section 6.2)
+   spare cells                      none (section 5.3)
+   ================================ =================================================================
+
+12 Changes from release 1.1 to 1.2
+==================================
 
 Release 1.2 mends three faults of the candidate reports (design review,
 section 4). It was made by a functional ECO on the routed layout of release
@@ -464,7 +456,7 @@ of CAND_INFO and the write that removes the head leaves no flag. Firmware
 that must not miss a candidate also READs the connections that it
 resynchronises ("Mullan-RXE interface", section 5.4).
 
-12 Changes from release 1.0 to 1.1
+13 Changes from release 1.0 to 1.1
 ==================================
 
 Release 1.1 was made by a functional ECO on the signed-off layout of

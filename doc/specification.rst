@@ -1244,6 +1244,42 @@ pins then take the idle budget, the ring and GHASH get a second level of
 gating, and its 40 ps leave six levels for the pin, the trunk and the
 fan-out.
 
+12.1 Gates and roots of release 1.3
+-----------------------------------
+
+Release 1.3 changes three things of the gating and the tree, for power
+(section 14.3); the trunk and the tree's skew bound stay.
+
+1. Wider bank gates. Synthesis groups a register enable into gates of up
+   to 128 bits, where it took 32. An enable of more than 32 bits, which
+   had one gate for each 32 of them, gets one gate, and the tree builder
+   puts a small tree behind it; an enable of 32 bits or fewer keeps its
+   one gate. Over the same registers and enables, a synthesis of release
+   1.2's RTL at 32 bits gives 663 bank gates and at 128 bits 411; the ten
+   SRAM wrapper gates of the RTL stay.
+2. Root cells of the gated nets by load. The tree builder starts the net
+   behind every gate with its root cell, which was a ``BUFx12f`` for each
+   of the 507 gated nets of release 1.2. It now picks the root from
+   ``BUFx4f`` to ``BUFx12f`` by the load, as it does for the rest of the
+   tree.
+3. Leaves aimed at 72 ps at SS, where they were aimed at 60 ps. Sign-off
+   limits the clock slew to 60 ps at TT, where the same tree is faster:
+   the tree of release 1.2's new layout (run 021) measured 43.0 ps at TT
+   with its 60 ps aim at SS. The slower aim lets the builder drive more
+   sinks from each buffer and pick smaller ones; skew between the leaves
+   grows with it, and so do the hold buffers that pad it.
+
+A wider gate's registers sit one buffer level deeper behind it. The
+builder balances gated branches against the rest of the tree, so it taps
+such a gate higher up, and the gate's clock edge comes earlier, by about
+one level (40 ps), while its enable is launched as before. An enable with
+less than about 40 ps of setup slack at a gate of release 1.2 can miss at
+the wider gate (design review, finding 23). Repair and sign-off time the
+enable at the gate's latch, and record 023 gives the enables of the wider
+gates. The insertion delay of ``clk`` must stay within 350 ps and the
+skew within 80 ps, which the layout's clock-tree check measures at every
+corner.
+
 13 Power grid
 =============
 
@@ -1325,3 +1361,217 @@ layout run 019, the layout of release 1.0, at SS.
 
 The ten macros add 4.07 mW at full load by their Liberty. SLVT cells are
 1.2% of the instances.
+
+14.1 Release 1.3 targets
+------------------------
+
+Release 1.3 is a new layout of release 1.2's function, drop-in for the
+chip: the same outline, pins, pin order, ports, macro row, bumps and grid.
+Its standard-cell power at SS, in the same windows and by the same power
+scripts as release 1.2, must be at most the figures below, with every
+other limit of the specification held (idle at most 15% and quarter load
+at most 40% of the new full load). Setup slack at SS stays at least
+release 1.2's +3.9 ps and the insertion delay of ``clk`` at most its
+346.0 ps, or the record gives the reason for the trade.
+
+.. table:: Power targets of release 1.3 (SS, standard cells)
+
+   ================ ========================= ========================
+   window           release 1.2 (run 022)     release 1.3, at most
+   ================ ========================= ========================
+   full load        23.19 mW                  20.87 mW (10% lower)
+   idle             3.10 mW                   2.48 mW (20% lower)
+   quarter load     6.97 mW                   5.92 mW (15% lower)
+   ================ ========================= ========================
+
+``make signoff`` checks the three figures with the ratios
+(``scripts/power_ratio.py``), and sign-off's goal ``cell_power_mw``
+checks its own full-load figure against 20.87 mW.
+
+14.2 Where release 1.2's power goes
+-----------------------------------
+
+``make power-breakdown`` writes the power of every instance in each window
+(``scripts/power_breakdown.tcl``, the same design, SPEF, SDC and SAIF as
+the power check) and sorts it into classes (``scripts/power_breakdown.py``).
+Cells without a unit in their name take the unit of the nearest register
+or SRAM that their output reaches. A register's clock-pin power is its
+clock pin's mean energy a transition in the SS Liberty times the pin's
+transitions in the window, an estimate; the rest of its power stands under
+registers. The table gives release 1.2's layout (run 022's routed DEF,
+sha256 ``9197e41c...``), in mW at SS.
+
+.. table:: Power of release 1.2 by class (mW at SS)
+
+   ============================== ========= ========= =========
+   class                          idle      quarter   full load
+   ============================== ========= ========= =========
+   clock tree above the gates     1.395     1.395     1.395
+   trunk (two buffers)            0.031     0.031     0.031
+   bank clock gates (663)         0.296     0.372     0.575
+   SRAM wrapper gates (10)        0.005     0.006     0.009
+   buffers behind the gates (610) 0.163     0.511     1.932
+   register clock pins            0.287     0.614     1.943
+   registers, rest                0.423     1.311     5.219
+   logic                          0.480     2.672     11.844
+   hold buffers (4,326)           0.017     0.034     0.140
+   other (ports, spares, ties)    0.004     0.023     0.101
+   total                          3.101     6.969     23.189
+   ============================== ========= ========= =========
+
+In idle the tree above the gates takes 45%: 0.40 mW inside its 108
+buffers and 0.99 mW in switching its nets, which load, besides wire, the
+clock pins of the 663 bank gates (2.13 fF each, 1.41 pF in all) and of the
+607 registers that are clocked in idle. 541 of these hang on the free tree
+(synthesis left their enable multiplexers: 68 bits in sets too small for a
+gate, 185 with a late or untimed enable, the rest without an enable), and
+66 behind the one gate of ``u_axil``'s write data that is open in idle.
+Leakage is 0.68 mW, mostly logic. At full load the gated nets' 507
+``BUFx12f`` roots and the registers behind them take 3.9 mW, the ring's
+registers and logic 8.2 mW, GHASH's 4.5 mW. The 4,326 hold buffers take
+0.6% of the full-load power: their count is an area figure more than a
+power one.
+
+Hold buffers by the path they serve (``make hold-classes``; each buffer's
+chain is followed to its last cell, and the worst min path through it at
+FF is classed by its ends):
+
+.. table:: Hold buffers of release 1.2 by class
+
+   =========================== ======== ===========================================
+   class                       buffers  cause
+   =========================== ======== ===========================================
+   SRAM input pins             1,923    the SRAM model's hold time, on 717 pins
+   across gates                1,102    launch and capture behind different gates,
+                                        or one behind a gate and one on the free
+                                        tree: the skew between the branches
+   scan shift                  943      a flop's output straight into the next
+                                        flop's scan input, across leaves
+   input ports                 356      minimum input delay 0 at the mean clock
+                                        arrival, for registers clocked later
+   same leaf                   2
+   =========================== ======== ===========================================
+
+Cells by flavour and least setup slack at SS over their pins (clock cells
+counted apart):
+
+.. table:: Flavours of release 1.2 by setup slack (cells)
+
+   ======== ====== ====== ====== ====== ======= ======== ====== ======= =======
+   flavour  0-10   10-20  20-30  30-50  50-100  100+     none   clock   share
+   ======== ====== ====== ====== ====== ======= ======== ====== ======= =======
+   SLVT     67     152    340    565    447     89       0      0       2.1%
+   LVT      96     349    1,151  4,788  10,237  3,834    0      1,385   27.4%
+   RVT      81     272    821    3,427  14,356  34,368   2,856  8       70.5%
+   ======== ====== ====== ====== ====== ======= ======== ====== ======= =======
+
+14,071 LVT cells keep 50 ps or more of slack in the routed layout. The
+recovery to RVT swapped them after routing and gave them back, because at
+SS an RVT cell is far slower than its LVT twin, and a path of such cells
+falls below the limit (section 14.3, item 5).
+
+14.3 Plan of release 1.3
+------------------------
+
+Each item names its cause in the breakdown and the saving derived before
+the run. Record 023 gives what each trial gained, measured.
+
+1. Root cells by load behind the gates (section 12.1). A ``BUFx12f`` takes
+   about 2.3 fJ of internal energy a cycle and loads its gate with
+   2.26 fF, a ``BUFx4f`` 0.8 fJ and 0.98 fF. Over the 507 gated nets, at
+   the gates' duty at full load (the class takes 1.93 mW), that is about
+   0.5 mW at full load; in idle, where the gates are closed, it is leakage
+   alone.
+2. Wider bank gates (section 12.1). Each bank gate costs about 1.3 uW in
+   every window (0.42 uW inside it, 0.87 uW for its clock pin on the tree
+   above). 252 fewer gates save about 0.33 mW in each window, and the tree
+   above needs fewer buffers. Behind a wider gate the registers get a small
+   tree, which toggles only while the gate is open.
+3. Hold margin. The flow repaired hold to 10 ps above the 8 ps uncertainty.
+   Record 018 measured the flow's routed extraction within 1.7 ps of
+   sign-off's on hold at FF. The flow now repairs to 0 ps, and the repair
+   round on the routed database to 2 ps. The hold buffers are 0.6% of the
+   full-load power, so this is an area saving.
+4. Fewer and smaller tree buffers. The tree's leaves were aimed at 60 ps
+   at SS, which sign-off's 60 ps at TT does not need (release 1.2 measured
+   at most 55.8 ps at TT, 43.0 ps on the new layout of run 021). A slower
+   aim lets the builder drive more sinks from each buffer and pick smaller
+   ones. The 1.40 mW of the tree above the gates in idle is about one
+   third internal power of its buffers, so a fifth fewer buffer
+   capacitance is about 0.1 mW in each window.
+5. Downsizing of cells with setup slack, after the tree stage's repair.
+6. Recovery to RVT at a lower slack floor, in tiers of falling slack, and
+   SLVT cells to LVT where RVT is too slow.
+7. Registers clocked in idle (607, about 0.45 mW in idle) and a second
+   level of gating over the ring and GHASH need RTL changes, whose enables
+   the synthesis judged late (section 14.5).
+
+14.4 Release 1.3
+----------------
+
+Items 1 to 4 are in release 1.3. Its tree measures a ``clk`` insertion
+delay of 345.1 ps and a skew of 48.3 ps at SS (limits 350 and 80 ps,
+release 1.2: 346.0 and 48.2 ps) and a clock slew of 53.9 ps at TT (limit
+60 ps), and setup at SS keeps +11.2 ps (run 023). Items 5 and 6 were tried and gave next to
+nothing (record 023): the logic is synthesised at the smallest sizes, so
+downsizing found no cell, and at SS an RVT cell is so much slower than its
+LVT twin that the recovery gave back most of what a lower floor swapped
+(1,191 more RVT cells, about 8 uW). A denser placement (density 0.72 and
+0.80) shortened the wires by 5 to 8% but cost idle power through its tree
+and setup slack at SS.
+
+The power runs on the routed netlist of release 1.3 (run 023) give the
+figures below, against release 1.2's and the targets of section 14.1.
+
+.. table:: Standard-cell power at SS, release 1.2 against release 1.3
+
+   ============== ============== ============== ================ ========
+   window         release 1.2    release 1.3    target           met
+   ============== ============== ============== ================ ========
+   full load      23.19 mW       22.07 mW       20.87 mW         no
+   idle           3.10 mW        2.40 mW        2.48 mW          yes
+   share          13.4%          10.9%          15% (limit)      yes
+   quarter load   6.97 mW        6.18 mW        5.92 mW          no
+   share          30.1%          28.0%          40% (limit)      yes
+   ============== ============== ============== ================ ========
+
+The class table of both releases (``make power-breakdown`` on each) shows
+where the savings came from: the tree above the gates (105 buffers in
+place of 108, smaller, with fewer gate pins to drive), the gates
+themselves, and the roots behind them. The logic's leakage fell with the
+spare cells that the new layout does not carry and with the recovery to
+RVT on a new placement. Registers and logic at full load did not move.
+
+.. table:: Power by class, release 1.2 against release 1.3 (mW at SS)
+
+   ============================== =============== =============== ================
+   class                          idle            quarter         full load
+                                  1.2 / 1.3       1.2 / 1.3       1.2 / 1.3
+   ============================== =============== =============== ================
+   clock tree above the gates     1.395 / 0.953   1.395 / 0.953   1.395 / 0.953
+   trunk                          0.031 / 0.032   0.031 / 0.032   0.031 / 0.032
+   bank clock gates               0.296 / 0.177   0.372 / 0.217   0.575 / 0.303
+   SRAM wrapper gates             0.005 / 0.005   0.006 / 0.005   0.009 / 0.008
+   buffers behind the gates       0.163 / 0.121   0.511 / 0.411   1.932 / 1.604
+   register clock pins            0.287 / 0.291   0.614 / 0.618   1.943 / 1.947
+   registers, rest                0.423 / 0.428   1.311 / 1.305   5.219 / 5.175
+   logic                          0.480 / 0.376   2.672 / 2.589   11.844 / 11.807
+   hold buffers                   0.017 / 0.015   0.034 / 0.034   0.140 / 0.146
+   other (ports, spares, ties)    0.004 / 0.002   0.023 / 0.021   0.101 / 0.100
+   total                          3.101 / 2.400   6.969 / 6.184   23.189 / 22.074
+   ============================== =============== =============== ================
+
+
+14.5 Open
+---------
+
+The full-load and quarter-load targets stay open. At full load the logic
+and registers take about 17 mW, 8.2 mW of it in the ring and 4.5 mW in
+GHASH, which no layout setting reached. The next savings are in the RTL:
+gates for the 541 registers on the free tree that are clocked in idle
+(entry connections and counts of the in-flight table, the PDU look-ahead
+queue, the tracker's beat data and sequence; synthesis kept their enable
+multiplexers because it judged the enables late) and for ``u_axil``'s
+write data, whose gate is open in idle; and a second level of gating over
+the ring and GHASH. Each needs its enable timed against a gate that sits
+one level higher in the tree (design review, finding 23).
