@@ -52,3 +52,45 @@ sim: sim-build
 
 sim-run: sim-build
 	@$(call sim_one,$(RUN),+test=$(RUN) $(PLUSARGS))
+
+# ----------------------------------------------------------------------------
+# Ports against an earlier RTL
+# ----------------------------------------------------------------------------
+
+# port-compare: the twelve runs on this RTL and on the RTL of COMPARE_REF,
+# each tracing every output port at every clock edge; the traces must be
+# equal line for line.
+COMPARE_REF   ?= 6588a44
+COMPARE_DIR   ?= build/compare
+COMPARE_TRACE := tests/compare/port_trace.sv
+
+.PHONY: port-compare
+
+port-compare:
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/ref/rtl $(COMPARE_DIR)/new $(COMPARE_DIR)/ref/obj
+	git archive $(COMPARE_REF) rtl | tar -x -C $(COMPARE_DIR)/ref
+	@for side in new ref; do \
+	  if [ $$side = new ]; then rtl="$(RTL_FILES)"; models="$(SIM_MODELS)"; \
+	  else rtl="$$(ls $(COMPARE_DIR)/ref/rtl/*.sv)"; \
+	    models="$$(ls $(COMPARE_DIR)/ref/rtl/models/*.sv) $(filter-out rtl/%,$(SIM_MODELS))"; fi; \
+	  $(POPPY) verilate $(SIM_OPTIONS) -Mdir $(COMPARE_DIR)/$$side/obj -o sim $$models $$rtl $(SIM_BENCH) \
+	    $(COMPARE_TRACE) > $(COMPARE_DIR)/$$side/build.log 2>&1 \
+	    || { echo "FAIL  the $$side build (see $(COMPARE_DIR)/$$side/build.log)"; exit 1; }; \
+	done
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+	  for side in new ref; do \
+	    $(COMPARE_DIR)/$$side/obj/sim +test=$$run +port_trace=$(COMPARE_DIR)/$$side/$$run.trace \
+	      +period_ns=$(SIM_PERIOD_NS) > $(COMPARE_DIR)/$$side/$$run.log 2>&1; \
+	    grep -q '^BENCH PASS' $(COMPARE_DIR)/$$side/$$run.log || { echo "FAIL  $$run does not pass on $$side"; status=1; }; \
+	    test -s $(COMPARE_DIR)/$$side/$$run.trace || { echo "FAIL  $$run left no trace on $$side"; status=1; }; \
+	  done; \
+	  if cmp -s $(COMPARE_DIR)/new/$$run.trace $(COMPARE_DIR)/ref/$$run.trace; then \
+	    echo "PASS  $$run  $$(wc -l < $(COMPARE_DIR)/new/$$run.trace) edges equal"; \
+	  else \
+	    echo "FAIL  $$run  first difference: $$(cmp $(COMPARE_DIR)/new/$$run.trace $(COMPARE_DIR)/ref/$$run.trace 2>&1 | head -n 1)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "port_compare PASS"; else echo "port_compare FAIL"; fi; \
+	exit $$status
