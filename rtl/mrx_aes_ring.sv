@@ -13,6 +13,7 @@ module mrx_aes_ring #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
   input  logic                 req_valid,
   output logic                 req_ready,
   input  logic [127:0]         req_key,
@@ -55,8 +56,28 @@ module mrx_aes_ring #(
     assign free[unit] = ~passing[unit];
   end
 
-  // lowest free unit takes the request
-  assign entry_select = free & (~free + 1'b1);
+  // The lowest free unit takes the request. Its choice is registered from
+  // the blocks in the first stages, which pass on in the next cycle, so that
+  // the round units can select their inputs with it early.
+  logic [ROUND_UNITS-1:0] next_passing;
+  logic [ROUND_UNITS-1:0] passing_ahead;
+  logic [ROUND_UNITS-1:0] free_ahead;
+
+  for (genvar unit = 0; unit < ROUND_UNITS; unit++) begin : g_ahead
+    localparam int Previous = (unit + ROUND_UNITS - 1) % ROUND_UNITS;
+
+    assign passing_ahead[unit] = next_passing[Previous];
+    assign free_ahead[unit] = ~passing_ahead[unit];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_select <= ROUND_UNITS'(1);
+    end else begin
+      entry_select <= free_ahead & (~free_ahead + 1'b1);
+    end
+  end
+
   assign entry_valid = entry_select & {ROUND_UNITS{req_valid}};
   assign req_ready = |free;
 
@@ -75,15 +96,18 @@ module mrx_aes_ring #(
     ) u_round (
       .clk         (clk),
       .rst         (rst),
+      .test_mode   (test_mode),
       .ring_valid  (passing[unit]),
       .ring_state  (out_state[Previous]),
       .ring_key    (out_key[Previous]),
       .ring_round  (out_round[Previous]),
       .ring_tag    (out_tag[Previous]),
       .entry_valid (entry_valid[unit]),
+      .entry_pick  (entry_select[unit]),
       .entry_state (entry_state),
       .entry_key   (req_key),
       .entry_tag   (req_tag),
+      .next_passing (next_passing[unit]),
       .out_valid   (out_valid[unit]),
       .out_last    (out_last[unit]),
       .out_state   (out_state[unit]),

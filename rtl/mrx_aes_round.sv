@@ -15,6 +15,7 @@ module mrx_aes_round #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_mode,
 
   // block from the previous unit
   input  logic                 ring_valid,
@@ -25,11 +26,13 @@ module mrx_aes_round #(
 
   // new block after round 0
   input  logic                 entry_valid,
+  input  logic                 entry_pick,
   input  logic [127:0]         entry_state,
   input  logic [127:0]         entry_key,
   input  logic [TAG_WIDTH-1:0] entry_tag,
 
   // block after this round
+  output logic                 next_passing,
   output logic                 out_valid,
   output logic                 out_last,
   output logic [127:0]         out_state,
@@ -85,12 +88,14 @@ module mrx_aes_round #(
   logic [7:0]           constant;
   logic [127:0]         key_prefix;
 
-  // The ring never drives both inputs in one cycle. The selects use
-  // ring_valid, which comes straight from registers, to keep the request
-  // and the entry priority off the wide multiplexers.
+  // The ring never drives both inputs in one cycle. The wide selects use
+  // entry_pick, a register, to keep the request off the multiplexers. A unit
+  // that is neither passed a block nor picked for the next entry sees the
+  // previous unit's output registers, which hold, so its S-boxes do not
+  // follow the request.
   assign load = ring_valid | entry_valid;
-  assign start_state = ring_valid ? ring_state : entry_state;
-  assign start_key = ring_valid ? ring_key : entry_key;
+  assign start_state = entry_pick ? entry_state : ring_state;
+  assign start_key = entry_pick ? entry_key : ring_key;
   assign start_round = ring_valid ? ring_round + 4'd1 : 4'd1;
   assign start_tag = ring_valid ? ring_tag : entry_tag;
 
@@ -102,6 +107,28 @@ module mrx_aes_round #(
   assign key_prefix[63:32] = start_key[127:96] ^ start_key[95:64] ^ start_key[63:32] ^ {constant, 24'h0};
   assign key_prefix[31:0] = start_key[127:96] ^ start_key[95:64] ^ start_key[63:32] ^ start_key[31:0] ^ {constant, 24'h0};
 
+  // The registers of the S-boxes load together. Synthesis would give each
+  // S-box a gate of its own, so the four of a column and the four of the
+  // key share one, small enough to need no tree behind it.
+  logic [3:0] column_clk;
+  logic       key_clk;
+
+  for (genvar column = 0; column < 4; column++) begin : g_column_gate
+    mrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (column_clk[column])
+    );
+  end
+
+  mrx_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (key_clk)
+  );
+
   // state S-boxes, input byte 4c+r taken from column c+r (ShiftRows)
   logic [127:0] substituted;
 
@@ -111,8 +138,7 @@ module mrx_aes_round #(
       localparam int Target = 4 * column + row;
 
       mrx_sbox u_sbox (
-        .clk      (clk),
-        .enable   (load),
+        .clk      (column_clk[column]),
         .in_byte  (start_state[127 - 8 * Source -: 8]),
         .out_byte (substituted[127 - 8 * Target -: 8])
       );
@@ -124,8 +150,7 @@ module mrx_aes_round #(
 
   for (genvar index = 0; index < 4; index++) begin : g_key_sbox
     mrx_sbox u_sbox (
-      .clk      (clk),
-      .enable   (load),
+      .clk      (key_clk),
       .in_byte  (start_key[31 - 8 * ((index + 1) % 4) -: 8]),
       .out_byte (sub_word[31 - 8 * index -: 8])
     );
@@ -189,11 +214,20 @@ module mrx_aes_round #(
       out_last <= last_1;
       out_round <= round_1;
       out_tag <= tag_1;
-      out_key <= round_key;
       out_state <= next_state;
     end
   end
 
+  // The key of round 10 is never passed on.
+  always_ff @(posedge clk) begin
+    if (valid_1 && !last_1) begin
+      out_key <= round_key;
+    end
+  end
+
   assign out_valid = valid_2;
+
+  // a block that goes on to the next unit in the next cycle
+  assign next_passing = valid_1 & ~last_1;
 
 endmodule

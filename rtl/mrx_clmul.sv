@@ -98,14 +98,14 @@ module mrx_clmul #(
     end
   end
 
-  // remaining chunks, highest degree on top
+  // Remaining chunks, highest degree on top. The last fold leaves them in
+  // place, so that the chunk and the partial products hold until the next
+  // start.
   always_ff @(posedge clk) begin
-    if (fold) begin
-      if (take) begin
-        x_rest <= x_padded[REST-1:0];
-      end else begin
-        x_rest <= x_rest << W;
-      end
+    if (take) begin
+      x_rest <= x_padded[REST-1:0];
+    end else if (busy && !last_fold) begin
+      x_rest <= x_rest << W;
     end
   end
 
@@ -124,7 +124,9 @@ module mrx_clmul #(
 
   assign chunk = take ? x_padded[PADDED-1 -: W] : x_rest[REST-1 -: W];
   assign factor = take ? h_degree : h_q;
-  assign carried = take ? 128'h0 : accumulator;
+  // A start comes only while not busy, so busy alone selects the
+  // accumulator. Between products it stays at zero.
+  assign carried = busy ? accumulator : 128'h0;
 
   always_comb begin
     partial = '0;

@@ -615,7 +615,12 @@ module mrx_ghash #(
   // Results
   // --------------------------------------------------------------------------
 
-  logic result_empty;
+  logic         result_empty;
+  logic [127:0] tag_term;
+
+  // The term of a tag operation is held at zero under other operations, so
+  // that the queue's inputs do not follow every new hash.
+  assign tag_term = (hash_now ^ op_block) & {128{op_kind == OpTag}};
 
   mrx_fifo #(
     .WIDTH (128),
@@ -624,7 +629,7 @@ module mrx_ghash #(
     .clk       (clk),
     .rst       (rst),
     .push      ((execute & (op_kind == OpTag)) | (tag_waiting & multiply_done)),
-    .push_data (tag_waiting ? product ^ tag_block : hash_now ^ op_block),
+    .push_data (tag_waiting ? product ^ tag_block : tag_term),
     .pop       (result_pop),
     .head      (result),
     .empty     (result_empty),

@@ -10,7 +10,6 @@
 
 module mrx_sbox (
   input  logic       clk,
-  input  logic       enable,
   input  logic [7:0] in_byte,
   output logic [7:0] out_byte
 );
@@ -98,11 +97,9 @@ module mrx_sbox (
   logic [3:0] norm_inverse_q;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      high_q <= high;
-      sum_q <= sum;
-      norm_inverse_q <= norm_inverse;
-    end
+    high_q <= high;
+    sum_q <= sum;
+    norm_inverse_q <= norm_inverse;
   end
 
   // --------------------------------------------------------------------------

@@ -844,6 +844,7 @@ module mullan_rxe #(
   ) u_ring (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .req_valid (request_valid & keystream_room),
     .req_ready (ring_ready),
     .req_key   (request_key),
