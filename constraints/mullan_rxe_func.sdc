@@ -17,6 +17,10 @@ create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $ctl
 set_clock_uncertainty -setup 30 [get_clocks {clk ctl_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ctl_clk}]
 
+# The one clock-path slew limit holds at every corner, so it is the SS
+# bound of sign-off's 60 ps at TT (specification section 12.3).
+set_max_transition -clock_path 80 [get_clocks {clk ctl_clk}]
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------

@@ -11,6 +11,10 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
+# The same tree as in functional mode, so the same SS bound of sign-off's
+# 60 ps at TT (specification section 12.3).
+set_max_transition -clock_path 80 [get_clocks scan_clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

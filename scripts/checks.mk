@@ -47,28 +47,41 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
 FUNC_CLOCKS  := clk 350 80 ctl_clk 420 80
 SHIFT_CLOCKS := scan_clk 420 80
 
+# Every clock pin is held to the SDC's clock-path max transition at every
+# corner. The registers' and macros' clock pins are also held to sign-off's
+# 60 ps at TT.
+CLOCK_SINK_SLEW_TT := 60
+
+CLOCK_TREE_DIR  := $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_JOBS ?= 3
 CLOCK_TREE_RUNS := $(foreach corner,SS TT FF,func_$(corner) shift_$(corner))
+CLOCK_TREE_LOGS := $(foreach run,$(CLOCK_TREE_RUNS),$(CLOCK_TREE_DIR)/$(run).log)
 
-# clock_tree MODE,CORNER,CLOCKS
-clock_tree = MULLAN_MODE=$(1) MULLAN_CORNER=$(2) MULLAN_CLOCKS='$(3)' \
-	MULLAN_LIBS='$(call corner_libs,$(2))' MULLAN_LEFS='$(CHECK_LEFS)' \
+.PHONY: clock-tree-runs $(CLOCK_TREE_LOGS)
+
+# One session for each mode and corner. A session that fails still leaves
+# its log, and the summary below judges every run.
+run_mode   = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CLOCK_TREE_LOGS): $(CLOCK_TREE_DIR)/%.log:
+	@mkdir -p $(@D); MULLAN_MODE=$(call run_mode,$*) MULLAN_CORNER=$(call run_corner,$*) \
+	MULLAN_CLOCKS='$(if $(filter func,$(call run_mode,$*)),$(FUNC_CLOCKS),$(SHIFT_CLOCKS))' \
+	MULLAN_SINK_SLEW=$(or $(CLOCK_SINK_SLEW_$(call run_corner,$*)),none) \
+	MULLAN_LIBS='$(call corner_libs,$(call run_corner,$*))' MULLAN_LEFS='$(CHECK_LEFS)' \
 	MULLAN_DEF=$(FINAL_DEF) MULLAN_SPEF=$(FINAL_SPEF) \
-	MULLAN_SDC=constraints/mullan_rxe_$(1).sdc \
-	$(OPENROAD) -no_splash -exit -threads 1 scripts/clock_tree.tcl \
-	> $(CHECKS_DIR)/clock_tree/$(1)_$(2).log 2>&1
+	MULLAN_SDC=$(if $(filter func,$(call run_mode,$*)),$(FUNC_SDC),$(SHIFT_SDC)) \
+	$(OPENROAD) -no_splash -exit -threads 1 scripts/clock_tree.tcl > $@ 2>&1 || true
 
-# Three sessions run side by side, one for each corner, and every run is
-# judged even when an earlier one fails.
+clock-tree-runs: $(CLOCK_TREE_LOGS)
+
 clock-tree:
-	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@$(MAKE) --no-print-directory -j $(CLOCK_TREE_JOBS) clock-tree-runs
 	@status=0; \
-	$(call clock_tree,func,SS,$(FUNC_CLOCKS)) & $(call clock_tree,func,TT,$(FUNC_CLOCKS)) & \
-	$(call clock_tree,func,FF,$(FUNC_CLOCKS)) & wait; \
-	$(call clock_tree,shift,SS,$(SHIFT_CLOCKS)) & $(call clock_tree,shift,TT,$(SHIFT_CLOCKS)) & \
-	$(call clock_tree,shift,FF,$(SHIFT_CLOCKS)) & wait; \
 	for run in $(CLOCK_TREE_RUNS); do \
-	  log=$(CHECKS_DIR)/clock_tree/$$run.log; \
-	  grep -E '^(PASS|FAIL|note) ' $$log; \
+	  log=$(CLOCK_TREE_DIR)/$$run.log; \
+	  grep -E '^(PASS|FAIL|pins|worst|over) ' $$log; \
 	  tail -n 1 $$log | grep -q '^clock_tree PASS' || { echo "FAIL  clock tree run $$run (see $$log)"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "clock_tree PASS"; else echo "clock_tree FAIL"; fi; \

@@ -37,6 +37,13 @@ proc readable {path} {
 set corner [setting MULLAN_CORNER]
 set mode [setting MULLAN_MODE]
 
+# Slew limit at the registers' and macros' clock pins in ps at this
+# corner, or none
+set sink_slew_limit [setting MULLAN_SINK_SLEW]
+if {$sink_slew_limit ne "none" && ![string is double -strict $sink_slew_limit]} {
+  stop "MULLAN_SINK_SLEW must be a number of ps or none, not $sink_slew_limit"
+}
+
 # name, insertion limit and skew limit in ps, for each clock
 set clock_limits [setting MULLAN_CLOCKS]
 if {[llength $clock_limits] % 3 != 0} {
@@ -206,49 +213,174 @@ foreach {clock insertion_limit skew_limit} $clock_limits {
 # Clock-path slew
 # ----------------------------------------------------------------------------
 
-# Every pin of the clock network is read: buffer, inverter, gate and mux
-# pins as well as the sinks.
-if {[dict size $clock_slew_limits] == 0} {
-  puts "note  the SDC of mode $mode sets no clock-path max transition, so slew is not judged"
-} else {
-  set network {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin]} {
-      lappend network $pin
+# kind_of PIN: port, buffer, gate, register, macro or other
+proc kind_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set cell [get_property [$pin instance] liberty_cell]
+  if {$cell eq "" || $cell eq "NULL"} {
+    return other
+  }
+  if {[get_property $cell is_memory]} {
+    return macro
+  }
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    return buffer
+  }
+  if {[string match ICG* [get_name $cell]]} {
+    return gate
+  }
+  set port [$pin liberty_port]
+  if {$port ne "NULL" && [get_property $port is_register_clock]} {
+    return register
+  }
+  return other
+}
+
+# Every pin of the clock network is read, inputs and outputs alike.
+set network {}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin]} {
+    lappend network $pin
+  }
+}
+foreach port [get_ports *] {
+  if {[sta::is_clock [sta::get_port_pin $port]]} {
+    lappend network [sta::get_port_pin $port]
+  }
+}
+
+set kinds {port buffer gate register macro other}
+foreach kind $kinds {
+  dict set by_kind $kind {}
+}
+foreach pin $network {
+  dict lappend by_kind [kind_of $pin] $pin
+}
+foreach kind $kinds {
+  puts [format "pins  %-8s %-3s %-8s %6d" $mode $corner $kind [llength [dict get $by_kind $kind]]]
+}
+foreach kind {buffer gate register macro} {
+  if {[llength [dict get $by_kind $kind]] == 0} {
+    verdict 0 [format "pins       %-8s %-3s no %s pin found in the clock network" $mode $corner $kind]
+  }
+}
+
+# Every clock gate must show both its CLK and its GCLK pin in the network,
+# and every macro its clock pin, or the figures below leave them out.
+set in_network {}
+foreach pin $network {
+  dict set in_network [get_full_name $pin] 1
+}
+set expected {gate 0 macro 0}
+set missing {gate {} macro {}}
+foreach instance [get_cells -hierarchical *] {
+  set cell [get_property $instance liberty_cell]
+  if {$cell eq "" || $cell eq "NULL"} {
+    continue
+  }
+  if {[string match ICG* [get_name $cell]]} {
+    set kind gate
+    set names {CLK GCLK}
+  } elseif {[get_property $cell is_memory]} {
+    set kind macro
+    set names {}
+    foreach port [get_lib_pins -of_objects $cell] {
+      if {[get_property $port is_register_clock]} {
+        lappend names [get_name $port]
+      }
+    }
+  } else {
+    continue
+  }
+  foreach name $names {
+    dict incr expected $kind
+    set full [get_full_name $instance]/$name
+    if {![dict exists $in_network $full]} {
+      dict lappend missing $kind $full
     }
   }
-  if {[llength $network] == 0} {
-    stop "no clock network pin found in mode $mode"
+}
+foreach kind {gate macro} {
+  set absent [dict get $missing $kind]
+  verdict [expr {[dict get $expected $kind] > 0 && [llength $absent] == 0}] \
+    [format "coverage   %-8s %-3s %d of %d %s clock pins in the network%s" $mode $corner \
+       [expr {[dict get $expected $kind] - [llength $absent]}] [dict get $expected $kind] $kind \
+       [expr {[llength $absent] ? " (first missing [lindex $absent 0])" : ""}]]
+}
+
+# Every pin is held to the SDC's clock-path max transition of its clock.
+# The timer's own slew check (report_check_types) leaves that limit out, so
+# it is judged here. The sinks are held to the corner's sink limit as well,
+# if one is set.
+set reached {}
+foreach pin $network {
+  foreach clock [clocks_at $pin] {
+    dict lappend reached $clock $pin
+  }
+}
+
+# judge_slew ITEM CLOCK PINS LIMIT: PINS alternate names and slews
+proc judge_slew {item clock pins limit} {
+  set worst -1.0
+  set worst_pin ""
+  set over {}
+  foreach {pin slew} $pins {
+    if {$slew > $limit} {
+      lappend over $pin $slew
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  foreach {pin slew} [lrange [lsort -real -decreasing -stride 2 -index 1 $over] 0 39] {
+    puts [format "over  %-8s %-3s %7.1f ps  limit %5.1f ps  %s" $clock $::corner $slew $limit $pin]
+  }
+  verdict [expr {[llength $over] == 0}] \
+    [format "%-10s %-8s %-3s %7.1f ps  limit %5.1f ps  (%d pins, %d over, worst %s)" \
+       $item $clock $::corner $worst $limit [expr {[llength $pins] / 2}] [expr {[llength $over] / 2}] $worst_pin]
+}
+
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  if {![dict exists $clock_slew_limits $name]} {
+    verdict 0 [format "slew       %-8s %-3s the SDC of mode %s sets no clock-path max transition" $name $corner $mode]
+    continue
+  }
+  if {![dict exists $reached $name]} {
+    verdict 0 [format "slew       %-8s %-3s the clock reaches no pin" $name $corner]
+    continue
+  }
+  set limit [dict get $clock_slew_limits $name]
+
+  set slews {}
+  set worst_by_kind {}
+  foreach pin [dict get $reached $name] {
+    set slew [get_property $pin slew_max]
+    set kind [kind_of $pin]
+    dict lappend slews $kind [get_full_name $pin] $slew
+    if {![dict exists $worst_by_kind $kind] || $slew > [lindex [dict get $worst_by_kind $kind] 0]} {
+      dict set worst_by_kind $kind [list $slew [get_full_name $pin]]
+    }
+  }
+  foreach kind $kinds {
+    if {[dict exists $worst_by_kind $kind]} {
+      lassign [dict get $worst_by_kind $kind] slew pin
+      puts [format "worst %-8s %-3s %-8s %7.1f ps  %s" $name $corner $kind $slew $pin]
+    }
   }
 
-  set reached {}
-  foreach pin $network {
-    foreach clock [clocks_at $pin] {
-      dict lappend reached $clock $pin
-    }
-  }
-
-  dict for {clock limit} $clock_slew_limits {
-    if {![dict exists $reached $clock]} {
-      stop "clock $clock has a clock-path max transition but reaches no pin in mode $mode"
-    }
-    set worst -1.0
-    set worst_pin ""
-    set over 0
-    set pins [dict get $reached $clock]
-    foreach pin $pins {
-      set slew [get_property $pin slew_max]
-      if {$slew > $limit} {
-        incr over
-      }
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+  judge_slew "slew" $name [concat {*}[dict values $slews]] $limit
+  if {$sink_slew_limit ne "none"} {
+    set sinks_read {}
+    foreach kind {register macro} {
+      if {[dict exists $slews $kind]} {
+        lappend sinks_read {*}[dict get $slews $kind]
       }
     }
-    verdict [expr {$over == 0}] \
-      [format "slew       %-8s %-3s %7.1f ps  limit %5.1f ps  (%d pins, %d over, worst %s)" \
-         $clock $corner $worst $limit [llength $pins] $over $worst_pin]
+    judge_slew "sink slew" $name $sinks_read $sink_slew_limit
   }
 }
 
