@@ -201,3 +201,49 @@ GATE_TABLE ?= build/signoff/$(TOP)/timing/func/SS/sta.tsv
 
 gate-enables:
 	$(PYTHON) scripts/gate_enables.py --netlist $(FINAL_NETLIST) --table $(GATE_TABLE)
+
+# ----------------------------------------------------------------------------
+# Load census
+# ----------------------------------------------------------------------------
+
+# Register loads by bank in each window, and what they cost: the RTL bench
+# with the load monitor tells which loads carry a value that a later stage
+# reads, the routed netlist's activity and power per instance tell their
+# edges, changes and power. Reads the windows of power-activity and the
+# tables of power-breakdown. CENSUS_EXPECT (idle=MW quarter=MW full=MW)
+# compares the totals with a run's power figures.
+CENSUS_DIR    ?= $(CHECKS_DIR)/census
+CENSUS_BENCH  := tb/mullan_rxe_tb.sv tests/power/census_bank.sv tests/power/census_cycles.sv \
+                 tests/power/census_idle_inputs.sv tests/power/load_monitor.sv
+CENSUS_EXPECT ?=
+CENSUS_LIBS   := $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(call corner_libs,SS))
+
+# census_window RUN: a plain run that must pass and gives the window, then
+# a run with the monitor counting inside it
+census_window = plain=$(CENSUS_DIR)/$(1)_plain.log; log=$(CENSUS_DIR)/$(1).log; \
+	$(CENSUS_DIR)/rtl/obj/sim +test=$(1) +period_ns=$(SIM_PERIOD_NS) > $$plain 2>&1; \
+	grep -q '^BENCH PASS' $$plain || { echo "FAIL  $(1): the bench does not pass (see $$plain)"; exit 1; }; \
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "$(1)_start_ns" { value = $$3 } END { print value }' $$plain); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "$(1)_end_ns" { value = $$3 } END { print value }' $$plain); \
+	test -n "$$start" -a -n "$$end" || { echo "FAIL  $(1): no $(1)_start_ns and $(1)_end_ns in $$plain"; exit 1; }; \
+	$(CENSUS_DIR)/rtl/obj/sim +test=$(1) +census_start_ns=$$start +census_end_ns=$$end \
+	  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	grep -q '^BENCH PASS' $$log && grep -q '^CENSUS closed' $$log \
+	  || { echo "FAIL  $(1): the monitored run did not pass or close (see $$log)"; exit 1; }; \
+	echo "$(1): census window $$start to $$end ns";
+
+.PHONY: load-census
+
+load-census:
+	@for run in idle quarter workload; do \
+	  test -s $(BREAKDOWN_DIR)/$$run.tsv || { echo "FAIL  no $(BREAKDOWN_DIR)/$$run.tsv (run power-breakdown first)"; exit 1; }; \
+	  test -s $(POWER_DIR)/$$run.saif || { echo "FAIL  no $(POWER_DIR)/$$run.saif (run power-activity first)"; exit 1; }; \
+	done
+	@mkdir -p $(CENSUS_DIR)
+	@$(MAKE) --no-print-directory sim-build SIM_DIR=$(CENSUS_DIR)/rtl SIM_BENCH='$(CENSUS_BENCH)'
+	@$(call census_window,idle) $(call census_window,quarter) $(call census_window,workload)
+	$(PYTHON) scripts/load_census.py --netlist $(FINAL_NETLIST) --names $(POWER_DIR)/names.txt \
+	  $(addprefix --lib ,$(CENSUS_LIBS)) $(addprefix --expect ,$(CENSUS_EXPECT)) --out $(CENSUS_DIR)/census.md \
+	  idle=$(BREAKDOWN_DIR)/idle.tsv=$(POWER_DIR)/idle.saif=$(CENSUS_DIR)/idle.log \
+	  quarter=$(BREAKDOWN_DIR)/quarter.tsv=$(POWER_DIR)/quarter.saif=$(CENSUS_DIR)/quarter.log \
+	  full=$(BREAKDOWN_DIR)/workload.tsv=$(POWER_DIR)/workload.saif=$(CENSUS_DIR)/workload.log
