@@ -12,6 +12,7 @@
 # Settings (environment, all optional):
 #   CLOCK_TRUNK_PORT    clock pin                     (clk)
 #   CLOCK_TRUNK_CELL    trunk buffers                 (BUFx12f_ASAP7_75t_L)
+#   CLOCK_CENTRE_CELL   the buffer at the centre      (CLOCK_TRUNK_CELL)
 #   CLOCK_TRUNK_LAYERS  layers of the trunk wire      (M6-M7)
 
 proc trunk_setting {name default} {
@@ -23,12 +24,17 @@ proc trunk_setting {name default} {
 
 set trunk_port   [trunk_setting CLOCK_TRUNK_PORT clk]
 set trunk_cell   [trunk_setting CLOCK_TRUNK_CELL BUFx12f_ASAP7_75t_L]
+set centre_cell  [trunk_setting CLOCK_CENTRE_CELL $trunk_cell]
 set trunk_layers [trunk_setting CLOCK_TRUNK_LAYERS M6-M7]
 
 set trunk_block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
 if {$trunk_master eq "NULL"} {
   error "clock_trunk: no cell $trunk_cell"
+}
+set centre_master [[ord::get_db] findMaster $centre_cell]
+if {$centre_master eq "NULL"} {
+  error "clock_trunk: no cell $centre_cell"
 }
 set trunk_bterm [$trunk_block findBTerm $trunk_port]
 if {$trunk_bterm eq "NULL"} {
@@ -74,7 +80,7 @@ foreach iterm $trunk_loads {
 }
 
 set entry  [odb::dbInst_create $trunk_block $trunk_master ${trunk_port}_trunk_entry]
-set centre [odb::dbInst_create $trunk_block $trunk_master ${trunk_port}_trunk_centre]
+set centre [odb::dbInst_create $trunk_block $centre_master ${trunk_port}_trunk_centre]
 [$entry findITerm A] connect $trunk_net
 [$entry findITerm Y] connect $trunk_wire
 [$centre findITerm A] connect $trunk_wire

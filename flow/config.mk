@@ -96,6 +96,14 @@ CTS_BUFFERS                  = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
 export CTS_ARGS              = -buf_list {$(CTS_BUFFERS)} -root_buf {$(CTS_BUFFERS)} -max_skew 50 -max_slew 72
 export MIN_CLK_ROUTING_LAYER = M5
 
+# The trunk's two buffers drive its 160 um and the first level's 200 um of
+# wire, on which a BUFx12f left up to 88.2 ps at SS against the SDC's
+# clock-path limit of 80 ps (specification section 12.3). A BUFx24 at the
+# entry brings the trunk's end under it. At the centre a BUFx16f serves:
+# a BUFx24 there took the tree's insertion delay to 356.5 ps (trial c6).
+export CLOCK_TRUNK_CELL      = BUFx24_ASAP7_75t_L
+export CLOCK_CENTRE_CELL     = BUFx16f_ASAP7_75t_L
+
 # Port budgets follow the built tree, so the SDC is read again after it and
 # repair runs from the hook. Hold is repaired to the SDC's 8 ps of
 # uncertainty and no further: the flow's routed extraction reads hold at FF

@@ -5,10 +5,18 @@
 
 # After the tree is built, two neighbours in a chain that hang on different
 # leaf nets see the skew between them on their shift path, and hold repair
-# pads almost every such path. Each chain keeps its flops, but they are
-# reordered so that the flops of one leaf net follow each other, leaf nets
-# in the order in which the placement-based chain first reached them. A
-# synchroniser's first stage keeps its own second stage behind it.
+# pads many such paths. Each chain keeps its flops, but they are reordered
+# so that the flops of one leaf net follow each other. The leaf nets follow
+# the tree depth first, so that a chain leaves a branch only when it holds
+# no more of the branch's flops. A synchroniser's first stage keeps its own
+# second stage behind it.
+#
+# The order of the leaves matters because of the early and late derates.
+# Hold sees the launch clock early and the capture clock late, and only the
+# part that the two clock paths share, down to their last common tree cell,
+# is credited back. On run 023, 3 of 155 shift paths between leaves with
+# the same parent buffer were padded, against 769 of 1,187 between leaves
+# whose paths part three or more cells above the flops.
 
 set block [ord::get_db_block]
 set chain_count 16
@@ -68,6 +76,57 @@ proc clock_net {flop} {
   return [[$flop findITerm CLK] getNet]
 }
 
+# The tree cells that drive a clock net, from the root down: buffers,
+# inverters and clock gates, each followed through its clock input
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [llength $path] > 64} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+set ::tree_paths [dict create]
+proc leaf_path {leaf} {
+  if {![dict exists $::tree_paths $leaf]} {
+    dict set ::tree_paths $leaf [tree_path $leaf]
+  }
+  return [dict get $::tree_paths $leaf]
+}
+
+# Tree cells above the first of two neighbours that the second does not
+# share, or 0 on one leaf net
+proc cells_apart {first second} {
+  set launch [leaf_path [clock_net $first]]
+  set capture [leaf_path [clock_net $second]]
+  if {$launch eq $capture} {
+    return 0
+  }
+  set common 0
+  while {$common < [llength $launch] && $common < [llength $capture]
+         && [lindex $launch $common] eq [lindex $capture $common]} {
+    incr common
+  }
+  return [expr {[llength $launch] - $common}]
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$block findNet "scan_in_buffered_$chain"]
@@ -117,6 +176,8 @@ proc from_reset_port {net} {
 set new_chains {}
 set boundaries_before 0
 set boundaries_after 0
+set cells_before 0
+set cells_after 0
 foreach order $chains {
   set units {}
   for {set index 0} {$index < [llength $order]} {incr index} {
@@ -138,20 +199,42 @@ foreach order $chains {
     }
     dict lappend groups $leaf {*}$unit
   }
-  set reordered {}
+  # Each tree cell ranks by the first of its leaves that the old chain
+  # reached. A leaf sorts by the ranks of the cells on its path, so every
+  # branch stays together and branches keep the old chain's order.
+  set rank [dict create]
+  set index 0
   foreach leaf $leaves {
-    lappend reordered {*}[dict get $groups $leaf]
+    foreach cell [leaf_path $leaf] {
+      if {![dict exists $rank $cell]} {
+        dict set rank $cell $index
+      }
+    }
+    incr index
+  }
+  set keyed {}
+  foreach leaf $leaves {
+    set key [join [lmap cell [leaf_path $leaf] {format %06d [dict get $rank $cell]}] .]
+    lappend keyed [list $key $leaf]
+  }
+  set reordered {}
+  foreach pair [lsort -index 0 $keyed] {
+    lappend reordered {*}[dict get $groups [lindex $pair 1]]
   }
   if {[llength $reordered] != [llength $order]} {
     utl::error FLW 913 "a chain of [llength $order] flops was reordered to [llength $reordered]"
   }
 
   for {set index 1} {$index < [llength $order]} {incr index} {
-    if {[clock_net [lindex $order $index]] ne [clock_net [lindex $order [expr {$index - 1}]]]} {
+    set apart [cells_apart [lindex $order [expr {$index - 1}]] [lindex $order $index]]
+    if {$apart > 0} {
       incr boundaries_before
+      incr cells_before $apart
     }
-    if {[clock_net [lindex $reordered $index]] ne [clock_net [lindex $reordered [expr {$index - 1}]]]} {
+    set apart [cells_apart [lindex $reordered [expr {$index - 1}]] [lindex $reordered $index]]
+    if {$apart > 0} {
       incr boundaries_after
+      incr cells_after $apart
     }
   }
   lappend new_chains $reordered
@@ -220,3 +303,4 @@ while {$removed} {
 
 utl::report "Scan restitch: $buffers_removed buffers without loads removed"
 utl::report "Scan restitch: changes of leaf net along the chains $boundaries_before before, $boundaries_after after"
+utl::report "Scan restitch: tree cells apart over those changes $cells_before before, $cells_after after"
