@@ -46,9 +46,22 @@ def main():
         failed = 1
 
     # The rails of the first and last rows and the wires at the pins end
-    # a few nm past the die edge, which the top must leave as a halo.
-    past = max(-box.left, -box.bottom, box.right - args.width, box.top - args.height, 0)
-    text = f"bounding box {box.width():.3f} x {box.height():.3f} um, {past * 1000:.0f} nm past the outline"
+    # a few nm past the die edge, which the top must leave as a halo. Only
+    # shapes count: the cells' pin labels are points, which the bottom
+    # row's flipped cells can hold up to 57 nm below the edge.
+    width, height = args.width, args.height
+    bands = [db.DBox(-1, -1, width + 1, 0), db.DBox(-1, height, width + 1, height + 1),
+             db.DBox(-1, -1, 0, height + 1), db.DBox(width, -1, width + 1, height + 1)]
+    past = 0.0
+    for layer in layout.layer_indexes():
+        for band in bands:
+            shapes = top.begin_shapes_rec_touching(layer, band)
+            shapes.shape_flags = db.Shapes.SAll & ~db.Shapes.STexts
+            while not shapes.at_end():
+                edge = shapes.shape().dbbox().transformed(shapes.dtrans())
+                past = max(past, -edge.left, -edge.bottom, edge.right - width, edge.top - height)
+                shapes.next()
+    text = f"bounding box {box.width():.3f} x {box.height():.3f} um with labels, shapes {past * 1000:.0f} nm past the outline"
     if past <= args.halo + 1e-6:
         print(f"PASS  gds    {text} (halo {args.halo * 1000:.0f} nm)")
     else:
