@@ -379,3 +379,140 @@ findings are listed below with the response and the run that covers each.
      - Section 14.5 lists what the release's power runs leave open.
      - power runs of run 023: idle 2.40 mW (met); full and quarter load
        listed as open
+
+6 Release 1.4
+=============
+
+Release 1.4 changes the RTL for power (specification section 11.1, fifth
+change), gates the S-boxes in groups, moves scan chains and SRAM taps in
+the tree, and bounds the clock-path slew at the slow corner (sections 12.2
+and 12.3, 14.6 to 14.8). The changed plan went to one review that had only
+the requirements and the changed sections 11.1, 12 and 14. Its findings
+are listed below with the response and the run that covers each.
+
+.. list-table:: Findings on the plan of release 1.4
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - The savings derived in section 14.8 leave full load at about
+       21.78 mW and quarter load at about 6.04 mW, both above their
+       targets, while the text named only the full-load miss.
+     - serious
+     - The targets stay as set. Section 14.8 states both misses, and a
+       target that the release misses is listed in ``signoff/pending``
+       with its figure and cause.
+     - power runs of run 024: 21.69, 2.62 and 6.22 mW (full, idle, quarter), all three listed open
+   * - 32
+     - The registered choice of the entry unit assumes that every block in
+       a first stage passes on in the next cycle; a held block would be
+       overwritten or a request lost, also after a reset in traffic.
+     - serious
+     - The ring has no hold: a unit loads whenever its previous unit
+       passes a block, and ``valid_1`` and ``valid_2`` follow ``load``
+       unconditionally, so a block in a first stage is in the next
+       unit's output stage one cycle later. The choice resets to unit 0
+       with the valid registers. The ports of both RTL versions are
+       compared cycle by cycle (finding 33).
+     - ``make port-compare``: 12 of 12 bench runs equal to release 1.3's
+       RTL at every clock edge, resets and backpressure among them; the
+       four-state run of run 024
+   * - 33
+     - Nothing shows that the ports are unchanged: throughput and
+       latency figures would not see a wrong status in one beat.
+     - serious
+     - ``make port-compare`` runs the twelve bench runs on this RTL and
+       on release 1.3's, tracing every output port at every rising edge
+       of ``clk``, and fails on the first differing line. It failed on
+       release 1.0's RTL (resets, resync, errors, types and more).
+     - ``make port-compare``: 12 of 12 equal, 389,170 edges
+   * - 34
+     - The multiplier's feedback select and the held chunks touch the
+       one-cycle fold loop; a product right after the last fold must
+       take fresh chunks; a push other than a tag's would push zero.
+     - moderate
+     - ``busy`` is a register, where ``take`` came from the decode of
+       the operation, so the select is earlier than before. A start loads
+       its chunks from the port and the first fold takes them from the
+       port too. The queue has two pushes: a tag operation, whose term
+       the new select passes, and a tag's own fold, which takes the
+       product. Back-to-back products are the workload's normal case.
+     - ``make port-compare``; setup at SS of run 024
+   * - 35
+     - Upsizing a driver cannot remove the wire's part of a slew; the
+       trunk's end and the ``ctl_clk`` root net rise after routing by
+       more than the 8 ps allowed; ``BUFx24`` could change the ``clk``
+       pin's load.
+     - serious
+     - Measured on the routed layout at every corner and mode by the
+       clock-tree check. The ``clk`` pin drives the port buffer first,
+       which the trunk's cell does not change; the abstract and the
+       timing views are compared with the committed ones by sign-off.
+     - clock-tree check of run 024: worst 77.9 ps at SS at the trunk's end, ``clk`` insertion 341.1 ps; sign-off ``rebuilt``
+   * - 36
+     - The 80 ps derivation leaves out ``BUFx24``, rounds 79.9 ps up,
+       reads no clock multiplexer, inverter or divider as a kind, and
+       gives an FF to TT ratio that the table does not hold.
+     - moderate
+     - Section 12.3 adds ``BUFx24`` (it drives no sink), states that
+       the sinks are held at TT on their own, that inverters count as
+       buffers and the divider as a gate, that the design has no clock
+       multiplexer, and gives the table's FF to TT range.
+     - specification section 12.3; clock-tree check of run 024, pins
+       read by kind
+   * - 37
+     - The shared S-box gate was not specified, and its enable meets an
+       edge up to 40 ps earlier if a buffer stands behind it.
+     - moderate
+     - Section 12.2, item 1 specifies it. The gate is the project's gate
+       wrapper around the kit's ICG; repair and sign-off time ``load`` at
+       its latch at every corner.
+     - setup at SS of run 024 (every gate's enable among the ends)
+   * - 38
+     - Item 1's saving uses 2.1 uW a gate where release 1.3 confirmed
+       about 1.3 uW, and leaves out the buffers behind the wider gates.
+     - moderate
+     - Measured by the class tables of both releases.
+     - ``make power-breakdown`` of run 024 against run 023: bank gates 0.177 to 0.138 mW in idle, the tree above them 0.953 to 1.143 mW (specification section 14.10)
+   * - 39
+     - The SRAM taps move the macros' clocks earlier by an amount that
+       the plan does not bound, against the skew limit, the gates'
+       enables and the macro outputs.
+     - moderate
+     - A gate moves only onto a net that clocks registers itself, so a
+       macro arrives with registers and never a level ahead of them. On
+       the trials without that rule the skew reached 77.7 ps at SS; with
+       it, release 1.4's tree moved no gate. Sign-off times the enables
+       and the macro paths at every corner.
+     - trial c4 (77.7 ps) and run 024's clock-tree check; hold-buffer
+       count of run 024
+   * - 40
+     - The scan chains' new order changes the chip's test interface, and
+       CI does not see the reordered netlist.
+     - moderate
+     - The integration notes state the new order and give the chain
+       file. ``make signoff`` flushes all 16 chains through the routed
+       netlist, and sign-off's equivalence holds the routed netlist with
+       scan off.
+     - scan flush of run 024 (16 of 16); sign-off ``equiv`` of run 024
+   * - 41
+     - The quarter-load savings of items 2 to 5 follow no stated scaling,
+       and item 3's source and cost are missing.
+     - minor
+     - Section 14.8 states that they are the census's figures for that
+       window, and item 3's source and its three registers' cost.
+     - specification section 14.8
+   * - 42
+     - Figures disagree: the leaves' aim (60 or 72 ps), the 66 registers
+       on ``ctl_clk`` (behind a gate or the divider alone), and the cost
+       of the 607 registers clocked in idle (0.45 or 0.83 mW).
+     - minor
+     - Section 12 gives the aim by release; sections 14.2 and 14.5 take
+       the census's reading of the 66 registers; section 14.7 gives what
+       each figure counts.
+     - specification sections 12, 14.2, 14.5 and 14.7

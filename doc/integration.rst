@@ -22,9 +22,10 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.3 of the block. Release 1.3 is a new layout
-of release 1.2's function, in release 1.2's outline, pins and grid, built
-for lower power (section 11). The figures come from layout run 023.
+These notes are for release 1.4 of the block. Release 1.4 is an RTL change
+for power that no port sees, placed and routed anew in the outline, pins
+and grid of releases 1.2 and 1.3 (section 11). The figures come from
+layout run 024.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -184,10 +185,10 @@ follows.
 5.3 Spare cells
 ---------------
 
-Release 1.3 is a new layout and holds no spare cells. Release 1.2's 2,808
-spares belonged to the layout of releases 1.1 and 1.2, into which the
-functional ECOs placed them. A later fix to release 1.3 needs a functional
-ECO on its routed layout (``make eco-functional``, which can add the same
+Release 1.4, like release 1.3, is a new layout and holds no spare cells.
+Release 1.2's 2,808 spares belonged to the layout of releases 1.1 and 1.2,
+into which the functional ECOs placed them. A later fix to release 1.4
+needs a functional ECO on its routed layout (``make eco-functional``, which can add the same
 spare clusters) or a new layout.
 
 6 Power grid
@@ -229,7 +230,10 @@ The power corner is SS at 0.63 V and 100 C. Full load is the testbench's
 workload run of back-to-back 64-byte segments on alternating connections, the
 idle run keeps the clock running with no traffic and no SRAM enabled, and the
 quarter-load run sends one connection at 25% of line rate. Standard-cell power
-is the total less the macros'.
+is the total less the macros'. The activity comes from a simulation of the
+routed netlist without delays, so glitches in the S-boxes' and the GHASH
+multiplier's XOR trees are in none of the figures, whose real switching
+power is higher ("Mullan-RXE specification", section 14.9).
 
 .. include:: integration_tables.rst
    :start-after: .. begin power
@@ -275,7 +279,7 @@ on the chip's tracks, because at an arbitrary offset its M4 pins leave the
 tracks and lose their access points.
 
 The abstract, the Liberty files of the three corners, the netlist and the
-SDC of both modes of release 1.3 are committed in ``views/`` with their
+SDC of both modes of release 1.4 are committed in ``views/`` with their
 generator (``make views`` and ``make views-commit``), and sign-off's
 ``rebuilt`` check finds them equal to the views built from the signed-off
 layout. The GDS (about 110 MB) and the SPEF (about 139 MB a corner) are
@@ -362,19 +366,19 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 10.2 Known limits
 -----------------
 
-The limits below were found by the runs of releases 1.0 to 1.3 and are
+The limits below were found by the runs of releases 1.0 to 1.4 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 11.2 ps at SS and the hold slack
-  9.0 ps at FF (run 023). Timing the block flat inside the chip can
-  read hold a few picoseconds worse than the block alone.
-- The tree's leaves are aimed at 72 ps of slew at SS. Sign-off's limit of
-  60 ps at TT holds (53.9 ps, run 023); the slow corner's slew at the
-  clock pins is over 60 ps at some registers and is not judged.
+- The setup slack inside the block is 8.9 ps at SS and the hold
+  slack 10.6 ps at FF (run 024). Timing the block flat inside the chip
+  can read hold a few picoseconds worse than the block alone.
+- The clock slew is held to 80 ps at SS at every pin of the tree (77.9 ps
+  at the trunk's end, run 024) and sign-off's 60 ps at TT at the sinks.
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. With ``BUFx2_ASAP7_75t_L`` the read-back of the views gives
-  73.2 ps of hold at the ingress inputs at SS and 31.4 ps at FF (run 023).
-  An input driven by a faster cell must be checked at the top.
+  29.2 ps of hold at the ingress inputs at SS and 13.4 ps at FF (run 024;
+  release 1.3: 73.2 and 31.4 ps), since the new layout pads fewer input
+  paths. An input driven by a faster cell must be checked at the top.
 - The layout reaches 23 nm past the north and south edges of the outline
   (edge rails and pin wires), inside the halo of section 5.2.
 - Every figure on the SRAM macros is an estimate (section 10.1).
@@ -383,8 +387,42 @@ not in the generated table, which lists only sign-off's items.
    :start-after: .. begin limits
    :end-before: .. end limits
 
-11 Changes from release 1.2
-===========================
+11 Changes from release 1.3 to 1.4
+==================================
+
+Release 1.4 changes the RTL for power, without a change at the ports
+("Mullan-RXE specification", section 11.1, fifth change), and is placed
+and routed anew in the outline, floorplan, pins and power grid of
+releases 1.2 and 1.3. The chip team can put it in place of either release
+without any change on its side; the abstract LEF is byte for byte theirs,
+which sign-off's ``rebuilt`` check holds. The changes that reach the chip
+are listed below.
+
+.. table:: Release 1.4 against release 1.3
+
+   ================================ =================================================================
+   item                             release 1.4
+   ================================ =================================================================
+   outline, orientation, halo       unchanged; the abstract LEF is byte for byte release 1.3's
+   pins and pin order               unchanged (abstract LEF)
+   supply pins, straps and bumps    unchanged (abstract LEF, the same grid script)
+   function, registers, firmware    unchanged at the ports: the twelve bench runs give the same
+                                    port values at every clock edge as release 1.3's RTL
+   clock tree                       new: 376 clock gates (release 1.3: 421), a ``BUFx24`` at the
+                                    trunk's entry and a ``BUFx16f`` at its centre; insertion delay
+                                    per corner in section 3.2; the clock slew stays within 80 ps at
+                                    every pin at SS
+   scan chains                      the same 16 chains of 889 and 890 flops, in a new order that
+                                    follows the clock tree; the order is in the views' netlist
+   timing views                     new Liberty files at SS, TT and FF, a new netlist and SDC of
+                                    both modes
+   power                            section 7; the drop map is new (section 6.2)
+   spare cells                      none (section 5.3)
+   ================================ =================================================================
+
+
+12 Changes from release 1.2 to 1.3
+==================================
 
 Release 1.3 has release 1.2's RTL and function. It is placed and routed
 anew in release 1.2's outline, floorplan, pins and power grid, with wider
@@ -413,7 +451,7 @@ side; the abstract LEF is byte for byte release 1.2's, which sign-off's
    spare cells                      none (section 5.3)
    ================================ =================================================================
 
-12 Changes from release 1.1 to 1.2
+13 Changes from release 1.1 to 1.2
 ==================================
 
 Release 1.2 mends three faults of the candidate reports (design review,
@@ -456,7 +494,7 @@ of CAND_INFO and the write that removes the head leaves no flag. Firmware
 that must not miss a candidate also READs the connections that it
 resynchronises ("Mullan-RXE interface", section 5.4).
 
-13 Changes from release 1.0 to 1.1
+14 Changes from release 1.0 to 1.1
 ==================================
 
 Release 1.1 was made by a functional ECO on the signed-off layout of

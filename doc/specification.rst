@@ -951,6 +951,52 @@ same registers behind them, and synthesis adds two, for the input slot.
 Release 1.2 carries it into release 1.1's routed layout by a functional
 ECO that rewires the routed netlist (section 11.5).
 
+A fifth change followed release 1.3, with its reason from the power runs
+of run 023 and the load census of section 14.7. It changes when registers
+load and when clocks run, and no port sees a change: the testbench's
+figures stay at 4.160 and 4.211 cycles per 16 bytes and 29 cycles of
+latency. It touches the round unit, the ring, the S-box, the multiplier
+and the GHASH unit.
+
+1. The registers of a round unit's twenty S-boxes load together on
+   ``load``, but each S-box had a gate of its own, since synthesis gives
+   every instance of a module its own gate: 60 gates of 12 bits in the
+   ring. The four S-boxes of a column and the four of the key now share
+   one gate, placed in the round unit, 15 gates of 48 bits.
+2. A round unit loads its round key into ``out_key`` only for a block that
+   goes on to the next unit, and not in round 10, whose key no unit reads.
+3. The unit that takes the next request is chosen by a register, from the
+   blocks in the first stages, which pass on in the next cycle. The wide
+   input selects of the round units use it in place of ``ring_valid``. A
+   unit that is neither passed a block nor chosen then sees the previous
+   unit's output registers, which hold, and no longer follows the request.
+4. The multiplier leaves its remaining chunks in place on its last fold,
+   and feeds its accumulator back only while ``busy``, so that its partial
+   products and reduction hold between products.
+5. GHASH holds the term of its result queue at zero under every operation
+   but a tag, so that the queue's inputs do not follow every new hash.
+
+Its synthesis gives 67,791 cells (release 1.3: 69,147), 14,239
+registers (three more, for the entry choice), 376 clock gates (421)
+and 544 registers on the free clock (541, and the three new ones, which
+have a reset).
+
+Two more changes were built and not kept, because synthesis then left
+other registers without their gates. Gates on enables made of registers
+for the tracker's beat and context registers (``gate_valid |
+beat_valid``), the in-flight table's connections and counts and the
+look-ahead queue would have stopped 520 of the 541 registers on the free
+clock in idle (0.41 mW in idle, 0.38 mW at quarter load, section 14.7).
+These registers decide the tracker's stall, which reaches the enables of
+the ingress beat buffer, the request registers and the reports. Behind a
+gate of their own, synthesis judged those enables late and kept their
+multiplexers: 2,675 register bits lost their gates with the tracker's
+registers alone, 219 with the table's, 176 with the queue's. A gate on
+``write_ready`` for ``u_axil``'s write operands (0.04 mW in every window)
+left the operand registers of ``u_axil`` and the command bridge, about
+900 bits, on ``ctl_clk`` without gates. The first change of this section
+kept these registers on their clocks for the same reason.
+
 11.2 Macro row
 --------------
 
@@ -1218,11 +1264,13 @@ within 80 ps.
 
 The trunk is a ``BUFx12f`` beside the pin that drives about 160 um of wire
 at twice the width and spacing of M6 and M7 to a second ``BUFx12f`` at the
-centre of the band (118.6, 41.7 um). Every sink hangs below the second
+centre of the band (118.6, 41.7 um); from release 1.4 the first is a
+``BUFx24`` and the second a ``BUFx16f`` (section 12.3). Every sink hangs below the second
 buffer, the SRAM clock pins through their wrapper gates like the gated
 registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
-leaves aimed at a slew of 60 ps at SS, since sign-off allows 60 ps at TT,
-where the same tree is faster. On layout run 019 the insertion delay of
+leaves aimed at a slew of 60 ps at SS up to release 1.2 (72 ps from
+release 1.3, section 12.1), since sign-off allows 60 ps at TT, where the
+same tree is faster. On layout run 019 the insertion delay of
 ``clk`` is 336.7 ps at SS with 39.4 ps of skew, and that of ``ctl_clk``
 339.3 ps with 34.1 ps. Since run 019 the flow prices unrouted clock
 wires at M5's resistance, which let the tree use 718 buffers where run
@@ -1279,6 +1327,207 @@ enable at the gate's latch, and record 023 gives the enables of the wider
 gates. The insertion delay of ``clk`` must stay within 350 ps and the
 skew within 80 ps, which the layout's clock-tree check measures at every
 corner.
+
+12.2 Gates, taps and chains of release 1.4
+------------------------------------------
+
+Release 1.4 changes the gating of the ring and the place of the SRAM
+branches and the scan chains in the tree, for the plan of section 14.8.
+The trunk, the tree's settings and its skew bound stay.
+
+1. Shared S-box gates. The registers of the S-boxes of a round unit load
+   on one enable, ``load``, but synthesis gave each S-box instance a gate
+   of its own: 60 gates of 12 bits in the ring. The round unit now gates
+   the four S-boxes of a column and the four of the key together (section
+   11.1), 15 gates of 48 bits. The tree builder may put a buffer behind
+   such a gate and tap it about one level higher, so that ``load``, which
+   carries the request's valid, meets an edge up to 40 ps earlier (design
+   review, finding 23); repair and sign-off time it there. One gate of
+   240 bits a unit, built first (trial c3), needed three buffer levels
+   behind it, launched its registers about 60 ps after their capturing
+   registers and left the routed layout 27 ps short at SS before the
+   repair round.
+2. SRAM taps. The builder balances every macro's clock pin with the
+   registers, so the macro's hold time, a flat 50 ps in its typical-only
+   Liberty, is padded on every input path: 1,889 of release 1.3's 4,777
+   hold buffers serve macro pins, where the macro clock arrives within
+   7 ps of the launching registers. After the tree, each SRAM wrapper gate
+   moves one tree level up, to the net above the buffer that fed it, and
+   that buffer goes if nothing else hangs on it. A gate stays where the
+   new tap lies more than 50 um away, since the longer wire would take
+   back what the buffer gave. The macro clock then arrives about one
+   buffer earlier (6.8 to 12.7 ps at FF on release 1.3's tree), which the
+   macros' input paths gain for hold and give up for setup, where they
+   kept 72 ps or more at SS.
+3. Scan chains in the order of the tree. Hold sees the launching clock
+   early and the capturing one late, and only the part of the two clock
+   paths down to their last common tree cell is credited back, so a shift
+   path is padded where its two flops' clock paths part high in the tree.
+   On release 1.3, 3 of 155 shift paths between leaves of one parent
+   buffer were padded, against 769 of 1,187 between leaves whose paths
+   part three or more cells above the flops. After the tree, each chain
+   keeps its flops and its groups of flops on one leaf net, and orders the
+   groups depth first along the tree, in the order in which the chain
+   first reached each branch. The 16 chains keep their lengths (889 and
+   890 flops) and end on no synchroniser's first stage.
+
+A second level of gating over the ring and GHASH is not built. Over the
+ring's 30 bank gates and GHASH's 22, at about 2.1 uW a gate for
+its clock pin and its share of the tree above (section 14.7), it would save
+at most 0.11 mW in idle, 0.08 mW at quarter load (where the ring rests in
+64% of the cycles and GHASH in 80%) and nothing
+at full load, where the ring rests in 3 cycles of 15,496. It would add a
+level, 40 ps by the budget of section 12, to an insertion delay that
+release 1.3 brought to 345.1 ps of its 350 ps, and its enable would have
+to meet a gate one level higher than the bank gates' (design review,
+finding 23).
+
+12.3 Clock-path slew
+--------------------
+
+The SDC of each mode sets one clock-path maximum transition of 80 ps on
+all of its clocks (``clk`` and ``ctl_clk`` in functional mode, ``scan_clk``
+in shift mode). Both modes clock the same tree, so both take the same
+value. The SDC is read unchanged at SS, TT and FF, so the value is the
+bound at SS, the slowest corner. It is derived below from sign-off's limit
+of 60 ps at TT on the registers' clock pins, from the Liberty of the cells
+that the tree is built of, and from the input-transition range for which
+the sinks' clock pins are characterised.
+
+The tree's cells and their loads were read from the routed layout of
+release 1.3. It holds 923 buffers of the four ``CTS_BUFFERS`` and 421
+clock gates. The output transition of each driver was looked up in the
+kit's NLDM tables at SS, TT and FF (``asap7sc7p5t_INVBUF_LVT`` and
+``asap7sc7p5t_SEQ_LVT`` and ``_RVT``, releases 220122 and 220123), at the
+driver's own input slew and total net capacitance at SS. The table gives
+the range of the ratios over the drivers of each cell.
+
+.. table:: Output transition of the tree's cells against SS, at the tree's loads
+
+   ======================== ======= ============ =========== =========== =========== ===========
+   cell                     drivers load (fF)    TT/SS rise  TT/SS fall  FF/SS rise  FF/SS fall
+   ======================== ======= ============ =========== =========== =========== ===========
+   ``BUFx4f_ASAP7_75t_L``   541     0.7 to 16.7  0.656-0.723 0.675-0.726 0.478-0.580 0.526-0.577
+   ``BUFx6f_ASAP7_75t_L``   275     1.5 to 27.2  0.659-0.716 0.715-0.730 0.483-0.580 0.563-0.594
+   ``BUFx8_ASAP7_75t_L``    14      1.8 to 27.3  0.674-0.697 0.654-0.725 0.506-0.541 0.504-0.579
+   ``BUFx12f_ASAP7_75t_L``  93      9.1 to 48.7  0.691-0.714 0.736-0.751 0.532-0.573 0.601-0.615
+   ``ICGx1_ASAP7_75t_L``    403     0.6 to 2.8   0.651-0.672 0.714-0.732 0.472-0.514 0.551-0.594
+   ``ICGx4_ASAP7_75t_L``    10      0.9 to 2.4   0.682-0.704 0.681-0.719 0.525-0.551 0.531-0.584
+   ``ICGx1_ASAP7_75t_R``    8       0.6 to 1.9   0.625-0.649 0.684-0.694 0.436-0.461 0.509-0.526
+   ======================== ======= ============ =========== =========== =========== ===========
+
+The highest ratio of TT to SS on either edge is 0.751, on the fall of the
+``BUFx12f`` at the root of ``ctl_clk`` (48.7 fF). A pin whose slew is set
+by its driving cell therefore stays within 60 ps at TT while it is within
+60 / 0.751 = 79.9 ps at SS, which is rounded to 80 ps. The rounding
+lets such a pin reach 60.1 ps at TT; the check holds the sinks to 60 ps at
+TT on their own (below). Release 1.4 puts ``BUFx24`` at the trunk and lets
+the flow size nets above the leaves up to it (section 12.3, end). Its
+ratio of TT to SS is 0.748 to 0.754 on the rise and 0.762 to 0.797 on the
+fall at 20 to 80 fF, which would bound a pin that it drives at 75.3 ps at
+SS. It drives no sink: its loads are tree buffers, which the check holds
+to the SDC's value, and the sinks below them are held at TT directly.
+
+The clock pins of the sinks are characterised well beyond this value. The
+table lists the input-transition index of every table that a clock pin
+takes part in, and the pin's own limit.
+
+.. table:: Characterised clock-pin transition of the sinks and gates
+
+   ============================================= ========================== ================
+   cells                                         index of the clock pin     max_transition
+   ============================================= ========================== ================
+   ``DFFHQNx1-x3``, ``SDFHx1-x4``, ``ICG*``      5 to 320 ps, SS, TT, FF    320 ps
+   tree buffers (pin ``A``)                      5 to 320 ps, SS, TT, FF    320 ps
+   ``fakeram_256x128``, ``fakeram_256x64``       9 to 227 ps, typical only  227 ps (default)
+   ============================================= ========================== ================
+
+The standard cells are those of the LVT, RVT and SLVT libraries that the
+flow reads. The macros' Liberty measures slew between 20% and 80% of the
+supply, and the standard cells' between 10% and 90%. An 80 ps edge of the
+standard cells is about 60 ps in the macros' terms, a quarter of their
+range.
+
+The wire's share of a slew is the same at every corner, since ASAP7 has
+one set of RC rules, so a pin with long wire before it slows less from TT
+to SS than its driver does. On release 1.3 the ratio of TT to SS slew
+measured at the registers' clock pins lies between 0.668 and 0.807, and
+364 of the 14,236 register pins are above 0.751. The far end of the trunk
+measures 0.942. A pin within 80 ps at SS can therefore exceed 60 ps at TT,
+and TT is judged on its own.
+
+The timer's slew check (``report_check_types -max_slew``) leaves a
+clock-path maximum transition out, so sign-off's ``electrical`` check
+does not judge it. The project's clock-tree check is the one that holds
+it.
+
+The clock-tree check (``make clock-tree``) reads the slew at every pin of
+the clock network in both modes at SS, TT and FF: every tree buffer's input
+and output, both pins of every clock gate, and the clock pins of every
+register and macro. It holds the limits below, prints the worst pin of each
+kind and the number of pins read, and fails where a limit is passed, where
+a clock of the mode has no clock-path maximum transition in the SDC, where
+no pin of a kind (buffer, gate, register, macro) is found, or where a clock
+gate or macro has a clock pin outside the network. Inverters count as
+buffers, and the ``ctl_clk`` divider, an ICG, as a gate; the design has no
+clock multiplexer, since shift mode clocks the same tree from the same pin
+and ``test_mode`` acts on the gates' test enables.
+
+.. table:: Clock-path slew limits
+
+   ====== ========================================= =====================================
+   corner every clock-network pin                   clock pins of registers and macros
+   ====== ========================================= =====================================
+   SS     80 ps (SDC)                               80 ps (SDC)
+   TT     80 ps (SDC)                               60 ps (sign-off)
+   FF     80 ps (SDC)                               80 ps (SDC)
+   ====== ========================================= =====================================
+
+At FF the check applies the SDC value. A lower bound scaled from 60 ps at
+TT by the cells' ratios of FF to TT (0.70 to 0.88 in the table above)
+would be 42 to 53 ps. It would fail
+sinks that meet sign-off's limit, because wire slows their slew less than
+their drivers': the worst register of release 1.3 measures 46.1 ps at FF
+against 53.9 ps at TT, a ratio of 0.855, so a register at 60 ps at TT
+would be at about 51 ps at FF. Neither sign-off nor the cells' tables,
+which start at 5 ps, ask for a limit there.
+
+The routed layout of release 1.3, rebuilt from its commit, measures the
+worst slews below with the clock-tree check. The insertion delay and skew
+of the same runs equal those of record 023 (345.1 ps and 48.3 ps for
+``clk`` at SS).
+
+.. table:: Worst clock-path slew of release 1.3
+
+   ====== ======================== ======================= ========== ==============
+   corner ``clk``, every pin       ``ctl_clk``, every pin  registers  result
+   ====== ======================== ======================= ========== ==============
+   SS     75.7 ps, trunk's end     88.4 ps, 11 pins over   71.4 ps    fails at 80 ps
+   TT     71.3 ps, trunk's end     72.8 ps                 53.9 ps    passes
+   FF     70.2 ps, trunk's end     67.0 ps                 46.1 ps    passes
+   ====== ======================== ======================= ========== ==============
+
+In shift mode ``scan_clk`` reaches all of these pins and gives the worse
+figure of each row. The 11 pins over the limit at SS are loads of the net
+below the ``ctl_clk`` divider gate (``clknet_0__015201_``): eight leaf
+buffer inputs and the clock pins of three gates
+(``u_ctl_bridge/clockgate$_2`` and ``$_4``, ``u_axil/u_read_gate``). One
+``BUFx12f`` drives the net's 17 loads over 220 um of wire on M6 and M7
+(48.7 fF, 31.3 fF of it wire), and its output alone measures 71.3 ps at
+SS.
+
+The tree builder aims only its leaves at a slew, so the nets above them
+are bounded in the flow. On the trials of release 1.4's RTL the trunk's
+end measured up to 88.2 ps at SS with a ``BUFx12f`` at the entry and
+81.8 ps with a ``BUFx16f``, and 76.7 ps with a ``BUFx24``, which the entry
+now is. The centre drives the net to the tree's first level (200 um of
+wire); a ``BUFx24`` there took the insertion delay of ``clk`` to 356.5 ps
+at SS (trial c6), and a ``BUFx16f`` serves. After the tree, the driver of every net above the
+leaves (a net that clocks no register) whose slowest pin passes 72 ps at
+SS by the placement's estimate is sized up a step, from ``BUFx4f`` up to
+``BUFx24``, in up to three rounds; the 8 ps under the limit leave room for
+what routing adds on these nets. The leaves keep the builder's aim of
+72 ps.
 
 13 Power grid
 =============
@@ -1425,7 +1674,9 @@ clock pins of the 663 bank gates (2.13 fF each, 1.41 pF in all) and of the
 607 registers that are clocked in idle. 541 of these hang on the free tree
 (synthesis left their enable multiplexers: 68 bits in sets too small for a
 gate, 185 with a late or untimed enable, the rest without an enable), and
-66 behind the one gate of ``u_axil``'s write data that is open in idle.
+66 on ``ctl_clk`` behind its divider gate alone, ``u_axil``'s write
+operands among them (the load census of section 14.7 corrects the reading
+of release 1.3, which took them to be behind a gate of their own).
 Leakage is 0.68 mW, mostly logic. At full load the gated nets' 507
 ``BUFx12f`` roots and the registers behind them take 3.9 mW, the ring's
 registers and logic 8.2 mW, GHASH's 4.5 mW. The 4,326 hold buffers take
@@ -1562,8 +1813,8 @@ RVT on a new placement. Registers and logic at full load did not move.
    ============================== =============== =============== ================
 
 
-14.5 Open
----------
+14.5 Open after release 1.3
+---------------------------
 
 The full-load and quarter-load targets stay open. At full load the logic
 and registers take about 17 mW, 8.2 mW of it in the ring and 4.5 mW in
@@ -1572,6 +1823,211 @@ gates for the 541 registers on the free tree that are clocked in idle
 (entry connections and counts of the in-flight table, the PDU look-ahead
 queue, the tracker's beat data and sequence; synthesis kept their enable
 multiplexers because it judged the enables late) and for ``u_axil``'s
-write data, whose gate is open in idle; and a second level of gating over
+write data, clocked on every edge of ``ctl_clk``; and a second level of gating over
 the ring and GHASH. Each needs its enable timed against a gate that sits
 one level higher in the tree (design review, finding 23).
+
+14.6 Release 1.4 targets
+------------------------
+
+Release 1.4 takes the open targets of release 1.3 to their causes in the
+RTL (section 11.1, fifth change) and in the tree (section 12.2), in a new
+layout that is drop-in for releases 1.2 and 1.3. The windows, the power
+scripts and sign-off's ``[power]`` are release 1.3's. Every other limit of
+the specification holds, setup at SS keeps at least release 1.3's +11.2 ps
+(or at least release 1.2's +3.9 ps, with the cause recorded), hold at FF
+at least 0 ps with its 8 ps of uncertainty, and the clock trees stay
+within their insertion and skew limits at every corner and mode.
+
+.. table:: Targets of release 1.4 (SS, standard cells)
+
+   ====================== ================== ================== =========================
+   figure                 release 1.2 (022)  release 1.3 (023)  release 1.4
+   ====================== ================== ================== =========================
+   full-load power        23.19 mW           22.07 mW           at most 20.87 mW
+   idle power             3.10 mW            2.40 mW            at most 2.48 mW
+   quarter-load power     6.97 mW            6.18 mW            at most 5.92 mW
+   hold buffers           4,326              4,777              fewer than 4,326
+   standard-cell area     12,459 um2         12,112 um2         recorded, with its cause
+   ====================== ================== ================== =========================
+
+14.7 Where release 1.3's power goes, by register load
+-----------------------------------------------------
+
+``make load-census`` counts, for every register bank in each window, the
+clock edges at its clock pins, the bit-loads that change the register and
+those that load the value it holds, and, from the locked testbench with a
+load monitor (``tests/power/load_monitor.sv``), the loads whose value no
+later stage reads. It takes each bank's register, clock and logic power
+from the power of every instance (section 14.2). On release 1.3's layout,
+rebuilt from its commit (DEF sha256 ``9fd61665...``, run 023's), its
+windows add up to 2.400, 6.184 and 22.074 mW, run 023's figures. The whole
+census is in ``runs/024-census.md``; its main findings follow.
+
+At full load each round unit loads in 15,489 of the window's 15,496
+cycles, and every load carries a block: the ring takes 8.14 mW (2.81 mW
+registers, 5.33 mW logic), and half of its bit-loads change, as cipher
+data does. The multiplier folds in 11,185 cycles, three folds a block,
+each needed; GHASH takes 4.62 mW, 3.18 mW of it the multiplier's logic.
+The loads that carry a value which no stage uses are few.
+
+.. table:: Unused loads and idle inputs of release 1.3 at full load
+
+   ======================================================== ============ ==========
+   cause                                                    unused       saving
+   ======================================================== ============ ==========
+   ``out_key`` loaded in round 10, which no unit reads      594,816 bits 0.085 mW
+   GHASH's hash register loaded while the next fold takes   411,648 bits 0.064 mW
+   the product straight from the multiplier
+   result queue's input (hash xor block) switching without  400,654      0.075 mW
+   a push                                                   toggles
+   multiplier's remaining chunks shifted on the last fold   321,382 bits 0.043 mW
+   tracker's staged context loaded in the cycle in which    292,992 bits 0.036 mW
+   the load takes the macro outputs
+   ``op_block`` loaded for a flush operation                118,912 bits 0.023 mW
+   ======================================================== ============ ==========
+
+In idle and at quarter load the floor is the clock. 607 registers are
+clocked in every cycle with no gate of their own, 541 on the ``clk`` tree
+(the tracker's beat and context registers, the in-flight table's
+connections and counts, the look-ahead queue) and 66 on ``ctl_clk``
+behind its divider alone, ``u_axil``'s write operands among them. Their
+clock pins take 0.29 mW and, shared equally among each buffer's leaves (an
+estimate), their part of the tree above 0.54 mW in every window, 0.83 mW
+in all, where section 14.3 counted their clock pins and the gates' share
+alone (0.45 mW); in idle none of them loads, at quarter load the busiest in 712 of
+6,005 cycles. The ring loads in 2,095 of quarter load's cycles and GHASH
+in 1,171, while the ring's 75 and GHASH's 22 bank gates and the tree above
+them toggle in every cycle. Sixty of the ring's gates are the S-boxes'
+own, 12 bits each, all on the same enable.
+
+14.8 Plan of release 1.4
+------------------------
+
+Each item names its cause in the census and its saving derived before the
+run, in mW at SS for idle, quarter load and full load.
+
+.. table:: Items of release 1.4 and their derived savings
+
+   === ================================================ ========= ========= =========
+   no. item                                             idle      quarter   full
+   === ================================================ ========= ========= =========
+   1   S-box registers behind shared gates (11.1, 1)    0.095     0.095     0.095
+   2   ``out_key`` not loaded in round 10 (11.1, 2)     0.000     0.014     0.085
+   3   entry unit chosen by a register (11.1, 3)        0.000     0.012     0.000
+   4   multiplier chunks held after the last fold       0.000     0.009     0.043
+       (11.1, 4)
+   5   result queue input held at zero (11.1, 5)        0.000     0.015     0.075
+   6   SRAM taps one level up (12.2)                    \-        \-        hold buffers at the macros
+   7   scan chains in the order of the tree (12.2)      \-        \-        hold buffers in shift
+   8   clock-path maximum transition (12.3)             \-        \-        slew bounded at SS
+   \   sum of items 1 to 5                              0.095     0.145     0.298
+   === ================================================ ========= ========= =========
+
+Item 1 saves a gate's clock pin and its share of the tree above, about
+2.1 uW a gate in every window (census, the ring's 75 gates with their
+0.156 mW), for 45 fewer gates. Items 2, 4 and 5 save the unused loads and
+toggles of the table of section 14.7, scaled to each window.
+
+The census named more savings, which release 1.4 does not take. Gates for
+the registers on the free trees, on enables made of registers, would save
+0.41, 0.38 and 0.17 mW, and one for ``u_axil``'s write operands 0.04 mW in
+every window; synthesis then left other registers without their gates
+(section 11.1). Loads qualified by their use in GHASH and the tracker
+(the hash register, the staged context, ``op_block``) would save 0.12 mW
+at full load, but each qualifier comes from a late decode or from the
+stall, so that synthesis would keep their multiplexers. A second level of
+gating over the ring and GHASH is derived in section 12.2 and not built.
+With every item, the derived figures miss two targets: full load falls to
+about 21.78 mW against 20.87 mW, since at full load the ring and the
+multiplier do work that each block needs, and quarter load to about
+6.04 mW against 5.92 mW. Idle falls to about 2.31 mW (target 2.48 mW).
+The targets stay as set, and a target that the release misses is listed
+in ``signoff/pending`` with its figure and cause (design review, finding
+31). The quarter-load savings of items 2 to 5 are the census's figures
+for that window, not a scaling of the full-load ones; item 3 is the
+census's wasted input toggles of units 1 and 2 (0.006 mW each), less
+about 4 uW for its three new registers on the free clock.
+
+14.9 What the power figures leave out
+-------------------------------------
+
+Every power figure of this section takes its activity from a simulation
+of the routed netlist without cell or wire delays (``make power-activity``),
+so each net toggles at most once in a cycle. Glitches, the extra toggles
+that unequal path delays cause in deep XOR trees, are in none of the
+figures: the S-boxes and MixColumns of the ring and the multiplier of GHASH
+are made of such trees, and their real switching power is higher than
+given. The SRAM macros' power comes from their typical-only Liberty and is
+an estimate. A register's clock-pin power is its Liberty's mean energy a
+transition times the pin's transitions (section 14.2), and the tree above
+the gates is shared among its leaves equally in the census, both
+estimates.
+
+14.10 Release 1.4
+-----------------
+
+Items 1 to 5 of section 14.8 and the scan order of section 12.2 are in
+release 1.4 (run 024); on its tree the SRAM taps and the sizing of clock
+nets above the leaves found nothing to do. Its ``clk`` insertion delay is
+341.1 ps and its skew 57.7 ps at SS (limits 350 and 80 ps), the clock slew
+77.9 ps at SS at the trunk's end (limit 80 ps), and it has 3,439 hold
+buffers (release 1.3: 4,777). Setup at SS is +8.9 ps, under release 1.3's
++11.2 ps and over release 1.2's +3.9 ps: the repair round on the routed
+layout repairs to 8 ps, and the worst path, from ``u_ingress``'s hash read
+pointer through the packer's byte placement to ``u_hash/op_block``, ended
+0.9 ps above it. Sign-off's electrical check failed on one pin, the input
+of chain 11's scan output buffer, at 320.1 ps against its Liberty limit of
+320 ps at SS, which the flow's extraction read just under the limit. The
+power runs give the figures below.
+
+.. table:: Standard-cell power at SS, releases 1.2, 1.3 and 1.4
+
+   ============== ============== ============== ============== ================ ========
+   window         release 1.2    release 1.3    release 1.4    target           met
+   ============== ============== ============== ============== ================ ========
+   full load      23.19 mW       22.07 mW       21.69 mW       20.87 mW         no
+   idle           3.10 mW        2.40 mW        2.62 mW        2.48 mW          no
+   share          13.4%          10.9%          12.1%          15% (limit)      yes
+   quarter load   6.97 mW        6.18 mW        6.22 mW        5.92 mW          no
+   share          30.1%          28.0%          28.7%          40% (limit)      yes
+   ============== ============== ============== ============== ================ ========
+
+The class tables of both releases (``make power-breakdown``) show where it
+went. The RTL change took 0.37 mW of logic at full load and 0.12 mW at
+quarter load, as derived, and the shared S-box gates 0.04 mW of gates in
+every window. The tree above the gates took 0.19 mW more in every window:
+under the SDC's clock-path limit of section 12.3 the tree builder aims
+every level at the limit, and built 186 buffers above the gates where
+release 1.3 had 105, in 8 to 10 levels where the same RTL without the
+limit had 7 to 8 (trial c5). The layouts of
+the same RTL without the limit (trials c4 and c5, record 024) measured
+2.42 to 2.44 mW in idle, 6.02 to 6.04 mW at quarter load and 21.52 to
+21.53 mW at full load, but their slew at the trunk's end and below the
+trunk's centre passed 80 ps at SS (87.6 ps).
+
+.. table:: Power by class, release 1.3 against release 1.4 (mW at SS)
+
+   ============================== =============== =============== ================
+   class                          idle            quarter         full load
+                                  1.3 / 1.4       1.3 / 1.4       1.3 / 1.4
+   ============================== =============== =============== ================
+   clock tree above the gates     0.953 / 1.143   0.953 / 1.143   0.953 / 1.143
+   trunk                          0.032 / 0.041   0.032 / 0.041   0.032 / 0.041
+   bank clock gates               0.177 / 0.138   0.217 / 0.161   0.303 / 0.221
+   SRAM wrapper gates             0.005 / 0.005   0.005 / 0.005   0.008 / 0.008
+   buffers behind the gates       0.121 / 0.158   0.411 / 0.433   1.604 / 1.565
+   register clock pins            0.291 / 0.289   0.618 / 0.611   1.947 / 1.921
+   registers, rest                0.428 / 0.433   1.305 / 1.307   5.175 / 5.146
+   logic                          0.376 / 0.393   2.589 / 2.468   11.807 / 11.441
+   hold buffers                   0.015 / 0.015   0.034 / 0.028   0.146 / 0.109
+   other (ports, ties)            0.002 / 0.002   0.021 / 0.020   0.100 / 0.097
+   total                          2.400 / 2.617   6.184 / 6.216   22.074 / 21.691
+   ============================== =============== =============== ================
+
+The three targets stay open, each listed in ``signoff/pending`` with its
+figure and cause: full load for the work that each block needs (section
+14.7), quarter load and idle for the clock floor, which the slew limit
+raised. A tree that meets the limit with release 1.3's depth needs the
+builder to aim its upper levels apart from its leaves, or fewer, longer
+upper nets of larger buffers; neither was tried.

@@ -36,3 +36,12 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 023-p15,trial: route (p12 at density 0.72),-11.8,not read,7.8,not read,not read,22671
 023-p16,trial: route (p12 at density 0.80),-25.3,not read,6.1,not read,not read,not read
 023,GDS and whole sign-off (release 1.3; new layout and repair round),11.2,0.0,9.0,not read,0,22728
+024-c2,trial: route and repair round (ring entry choice and multiplier),8.5,0.0,6.6,not read,not read,22469
+024-c3,trial: route and repair round (c2 and one S-box gate a unit),8.5,0.0,7.0,not read,not read,not read
+024-c4,trial: route and repair round (c3 with scan order and SRAM taps),10.2,0.0,7.6,not read,not read,not read
+024-c5,trial: route and repair round (c4 with S-box gates by column),8.7,0.0,9.8,not read,not read,22565
+024-c6,trial: route and repair round (c5 with the clock-path limit and a BUFx24 trunk),8.1,0.0,7.3,not read,not read,22574
+024-t12,trial: route and repair round (c6 placement with a BUFx12f trunk),10.3,0.0,9.9,not read,not read,not read
+024-t16,trial: route and repair round (c6 placement with a BUFx16f trunk),6.6,0.0,9.8,not read,not read,22538
+024-tB,trial: route and repair round (c6 placement with a BUFx24 entry and a BUFx16f centre),8.8,0.0,10.3,not read,not read,22564
+024,GDS and whole sign-off (release 1.4; new layout and repair round; electrical failed on one pin),8.9,0.0,10.6,not read,0,22564
