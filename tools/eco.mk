@@ -23,6 +23,9 @@ ECO_INPUTS  := 1_2_yosys.v 1_2_yosys.sdc mullan_rxe_common.sdc 5_route.sdc
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 0
 ECO_SPEF         ?=
+# A maximum transition in ps for every pin during the round (empty: the
+# libraries' and the SDC's limits alone).
+ECO_MAX_TRANSITION ?=
 
 # Opens are counted by the router's own command.
 export ECO_WIRING_HOOK := $(abspath tools/eco_wiring.tcl)
@@ -44,6 +47,7 @@ eco:
 	for file in $(ECO_INPUTS); do cp $(ECO_SOURCE)/$$file $(ECO_RESULTS)/$$file || exit 1; done
 	ECO_SOURCE=$(abspath $(ECO_SOURCE)) ECO_REPORTS=$(abspath $(ECO_DIR)) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF='$(ECO_SPEF)' \
+	ECO_MAX_TRANSITION='$(ECO_MAX_TRANSITION)' \
 	  /usr/bin/time -f 'eco round %e s, peak %M kB' -o $(ECO_DIR)/eco.time \
 	  $(eco_flow) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  > $(ECO_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_DIR)/eco.log; echo "FAIL  eco round (see $(ECO_DIR)/eco.log)"; exit 1; }
