@@ -161,11 +161,15 @@ RELEASE_VARIANT      ?= release
 RELEASE_BASE_VARIANT ?= release_base
 RELEASE_SETUP_MARGIN ?= 8
 RELEASE_HOLD_MARGIN  ?= 2
+# 10 ps under the libraries' 320 ps: run 024's round repaired a pin to
+# under 320 ps by the flow's extraction, and sign-off read 320.05 ps.
+RELEASE_MAX_TRANSITION ?= 310
 
 release-layout:
 	$(MAKE) --no-print-directory gds VARIANT=$(RELEASE_BASE_VARIANT)
 	$(MAKE) --no-print-directory eco VARIANT=$(RELEASE_BASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT) \
-	  ECO_SETUP_MARGIN=$(RELEASE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
+	  ECO_SETUP_MARGIN=$(RELEASE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
+	  ECO_MAX_TRANSITION=$(RELEASE_MAX_TRANSITION)
 	mkdir -p $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)
 	cp $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_BASE_VARIANT)/scan_chains.txt \
 	  $(FLOW_DIR)/reports/asap7/$(TOP)/$(RELEASE_VARIANT)/scan_chains.txt

@@ -17,6 +17,7 @@ set hold_margin   [eco_setting ECO_HOLD_MARGIN 0]
 set spef_files    [eco_setting ECO_SPEF ""]
 set route_retries [eco_setting ECO_ROUTE_RETRIES 2]
 set tolerance     [eco_setting ECO_TOLERANCE 0.5]
+set max_transition [eco_setting ECO_MAX_TRANSITION ""]
 file mkdir $reports_dir
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,17 @@ read_db $source_dir/6_1_fill.odb
 read_sdc $source_dir/6_1_fill.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+
+# A limit for every pin of the design, under the libraries' 320 ps, holds
+# data pins off the limit by a margin: the round reads the flow's
+# extraction, and sign-off read 320.05 ps at a pin that the round had
+# repaired to under 320 ps (run 024). Only this session sees the limit;
+# the SDC that is written with the database is the source's. The clock
+# paths keep the SDC's lower limit.
+if {$max_transition ne ""} {
+  set_max_transition $max_transition [current_design]
+  puts "eco: every pin held to $max_transition ps or its lower limit"
+}
 
 set block [ord::get_db_block]
 
