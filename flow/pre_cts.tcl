@@ -40,3 +40,17 @@ puts "pre_cts: [llength $macro_gates] SRAM clock gates sized up"
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock-path limit during the build
+# ----------------------------------------------------------------------------
+
+# The builder reads the SDC's clock-path limit of 80 ps besides its own
+# -max_slew, and with it built a tree that cost 0.20 mW more at SS in idle
+# and at quarter load by the stage estimate (trials tB and tC of record 025,
+# from the same placement). It builds to its own leaf target alone, and
+# post_cts.tcl reads the SDC again, limit included, and sizes up each net
+# above the leaves that passes 72 ps by the estimate; make clock-tree holds
+# every pin of the routed tree to the limit.
+set_max_transition -clock_path 320 [all_clocks]
+puts "pre_cts: the builder works to its -max_slew alone; post_cts.tcl restores the SDC's limit"
