@@ -45,3 +45,7 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 024-t16,trial: route and repair round (c6 placement with a BUFx16f trunk),6.6,0.0,9.8,not read,not read,22538
 024-tB,trial: route and repair round (c6 placement with a BUFx24 entry and a BUFx16f centre),8.8,0.0,10.3,not read,not read,22564
 024,GDS and whole sign-off (release 1.4; new layout and repair round; electrical failed on one pin),8.9,0.0,10.6,not read,0,22564
+025-tBs,trial: repair round at 310 ps on run 024's routed base,8.9,0.0,10.3,not read,0,22564
+025-tC,trial: route and repair round (run 024's placement; the builder without the SDC's clock-path limit),11.9,0.0,9.6,not read,0,22605
+025-tD,trial: clock tree (tC with the leaves aimed at 76 ps),-86.6,-5160.5,not read,not read,not routed,22266
+025,GDS and whole sign-off (release 1.4 second build; new tree and repair round at 310 ps),12.3,0.0,9.4,not read,0,22605
