@@ -407,7 +407,7 @@ are listed below with the response and the run that covers each.
      - The targets stay as set. Section 14.8 states both misses, and a
        target that the release misses is listed in ``signoff/pending``
        with its figure and cause.
-     - power runs of run 024: 21.69, 2.62 and 6.22 mW (full, idle, quarter), all three listed open
+     - power runs of run 024: 21.69, 2.62 and 6.22 mW (full, idle, quarter), all three listed open; of run 025's layout: 21.53, 2.45 and 6.05 mW, idle met, full and quarter listed open
    * - 32
      - The registered choice of the entry unit assumes that every block in
        a first stage passes on in the next cycle; a held block would be
@@ -453,7 +453,7 @@ are listed below with the response and the run that covers each.
        clock-tree check. The ``clk`` pin drives the port buffer first,
        which the trunk's cell does not change; the abstract and the
        timing views are compared with the committed ones by sign-off.
-     - clock-tree check of run 024: worst 77.9 ps at SS at the trunk's end, ``clk`` insertion 341.1 ps; sign-off ``rebuilt``
+     - clock-tree check of run 024: worst 77.9 ps at SS at the trunk's end, ``clk`` insertion 341.1 ps; of run 025: 76.2 ps below the trunk, 342.0 ps; sign-off ``rebuilt``
    * - 36
      - The 80 ps derivation leaves out ``BUFx24``, rounds 79.9 ps up,
        reads no clock multiplexer, inverter or divider as a kind, and

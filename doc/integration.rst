@@ -25,7 +25,7 @@ from these notes.
 These notes are for release 1.4 of the block. Release 1.4 is an RTL change
 for power that no port sees, placed and routed anew in the outline, pins
 and grid of releases 1.2 and 1.3 (section 11). The figures come from
-layout run 024.
+layout run 025, release 1.4's second build.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -369,16 +369,17 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 The limits below were found by the runs of releases 1.0 to 1.4 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 8.9 ps at SS and the hold
-  slack 10.6 ps at FF (run 024). Timing the block flat inside the chip
+- The setup slack inside the block is 12.3 ps at SS and the hold
+  slack 9.4 ps at FF (run 025). Timing the block flat inside the chip
   can read hold a few picoseconds worse than the block alone.
-- The clock slew is held to 80 ps at SS at every pin of the tree (77.9 ps
-  at the trunk's end, run 024) and sign-off's 60 ps at TT at the sinks.
+- The clock slew is held to 80 ps at SS at every pin of the tree (76.2 ps
+  at a buffer below the trunk, run 025) and sign-off's 60 ps at TT at the
+  sinks.
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. With ``BUFx2_ASAP7_75t_L`` the read-back of the views gives
-  29.2 ps of hold at the ingress inputs at SS and 13.4 ps at FF (run 024;
-  release 1.3: 73.2 and 31.4 ps), since the new layout pads fewer input
-  paths. An input driven by a faster cell must be checked at the top.
+  35.6 ps of hold at the ingress inputs at SS and 15.1 ps at FF (run 025;
+  run 024: 29.2 and 13.4 ps; release 1.3: 73.2 and 31.4 ps), since the
+  new layout pads fewer input paths. An input driven by a faster cell must be checked at the top.
 - The layout reaches 23 nm past the north and south edges of the outline
   (edge rails and pin wires), inside the halo of section 5.2.
 - Every figure on the SRAM macros is an estimate (section 10.1).
@@ -411,7 +412,8 @@ are listed below.
    clock tree                       new: 376 clock gates (release 1.3: 421), a ``BUFx24`` at the
                                     trunk's entry and a ``BUFx16f`` at its centre; insertion delay
                                     per corner in section 3.2; the clock slew stays within 80 ps at
-                                    every pin at SS
+                                    every pin at SS. The second build (run 025) has a new tree and
+                                    new views from the same placement; run 024's views are replaced
    scan chains                      the same 16 chains of 889 and 890 flops, in a new order that
                                     follows the clock tree; the order is in the views' netlist
    timing views                     new Liberty files at SS, TT and FF, a new netlist and SDC of

@@ -1529,6 +1529,18 @@ SS by the placement's estimate is sized up a step, from ``BUFx4f`` up to
 what routing adds on these nets. The leaves keep the builder's aim of
 72 ps.
 
+The tree builder reads the SDC's clock-path limit besides its own
+``-max_slew``, and with the limit in force it built a tree that costs more
+above the gates (section 14.10). From release 1.4's second build (run 025)
+the flow lifts the clock-path limit to the libraries' 320 ps for the
+builder alone, in the step before the tree, so that it builds to its leaf
+aim of 72 ps; the step after the tree reads the SDC again, which restores
+80 ps before the sizing above and before every later repair, and the
+clock-tree check holds every pin of the routed tree to it. From the same
+placement, the tree built so measured 76.2 ps at SS at its worst pin, a
+buffer input below the trunk, against 77.9 ps (trials tCe and tB, record
+025).
+
 13 Power grid
 =============
 
@@ -1964,8 +1976,8 @@ transition times the pin's transitions (section 14.2), and the tree above
 the gates is shared among its leaves equally in the census, both
 estimates.
 
-14.10 Release 1.4
------------------
+14.10 Release 1.4, first build
+------------------------------
 
 Items 1 to 5 of section 14.8 and the scan order of section 12.2 are in
 release 1.4 (run 024); on its tree the SRAM taps and the sizing of clock
@@ -2031,3 +2043,49 @@ figure and cause: full load for the work that each block needs (section
 raised. A tree that meets the limit with release 1.3's depth needs the
 builder to aim its upper levels apart from its leaves, or fewer, longer
 upper nets of larger buffers; neither was tried.
+
+14.11 Release 1.4, second build
+-------------------------------
+
+Run 024's sign-off failed on one pin's slew, and its tree cost 0.19 mW
+above the gates. The second build (run 025) keeps run 024's RTL,
+constraints, floorplan and placement, and changes two steps of the flow
+(record 025):
+
+1. The repair round on the routed layout holds every pin to 310 ps, 10 ps
+   under the libraries' limit, for the difference between the flow's
+   extraction and sign-off's (0.05 ps over at one pin in run 024). On run
+   024's routed base it repaired seven pins between 310 and 320 ps.
+2. The tree builder builds to its own leaf aim of 72 ps without the SDC's
+   clock-path limit, which the step after the tree restores (section
+   12.3).
+
+From the same placement the builder then put 155 buffers above the gates
+where it had put 186, and 767 behind them where it had put 661. The tree
+above the gates, which switches in every cycle, took 1.003 mW where it
+took 1.143 mW, and the clock-tree check passes at every corner and mode
+(76.2 ps at SS at its worst pin). The power runs give:
+
+.. table:: Standard-cell power at SS, releases 1.2, 1.3 and 1.4 (second build)
+
+   ============== ============== ============== ============== ================ ========
+   window         release 1.2    release 1.3    release 1.4    target           met
+   ============== ============== ============== ============== ================ ========
+   full load      23.19 mW       22.07 mW       21.53 mW       20.87 mW         no
+   idle           3.10 mW        2.40 mW        2.45 mW        2.48 mW          yes
+   share          13.4%          10.9%          11.4%          15% (limit)      yes
+   quarter load   6.97 mW        6.18 mW        6.05 mW        5.92 mW          no
+   share          30.1%          28.0%          28.1%          40% (limit)      yes
+   ============== ============== ============== ============== ================ ========
+
+The figures are those of the power runs on trial tCe, whose routed DEF
+run 025 rebuilt byte for byte (sha256 ``1b285f43...``). Against release 1.3 the
+RTL change took 0.39 mW of logic at full load and 0.12 mW at quarter load;
+the tree above the gates is still 0.05 mW over release 1.3's (105 buffers,
+0.953 mW), which keeps idle 0.05 mW above it. The idle target is met and
+its row has left ``signoff/pending``. Full load stays 0.66 mW and quarter
+load 0.13 mW above their targets, each listed with its figure and cause:
+at full load the ring and the multiplier do the work that each block
+needs (section 14.7); at quarter load the floor is the clock, 2.23 mW of
+6.05 mW, of which the registers' own clock pins take 0.61 mW and the
+tree above the gates 1.00 mW.
