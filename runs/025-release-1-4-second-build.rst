@@ -49,7 +49,7 @@ database at SS with placement parasitics under the activity of run 024's
 routed power runs; its totals include the macros and serve only to rank
 trees from the same placement.
 
-.. list-table:: Trials of run 025 (four threads for placement, eight for trees and routing of tC, four for tD)
+.. list-table:: Trials of run 025 (four threads for placement, eight for the tree and routing of tC, four for tD, three for tE and tF)
    :header-rows: 1
    :widths: 6 30 14 14 36
 
@@ -84,6 +84,16 @@ trees from the same placement.
      - 974 buffers, 809 leaves, depth up to 9
      - 4.615 / 8.589 mW
      - not routed (worse than tC at the tree stage)
+   * - tE
+     - tC with ``-distance_between_buffers 150``, after run 025
+     - 922 buffers, 788 leaves, depth up to 9, latency and skew as tC's
+     -
+     - not routed (the builder reported tC's tree)
+   * - tF
+     - tC with ``BUFx16f`` among the builder's cells, after run 025
+     - 1,049 buffers, 819 leaves, depth up to 10
+     - 4.846 / 8.821 mW
+     - not routed (0.33 mW over tC at the tree stage)
 
 The builder without the limit built more leaf buffers than with it (788
 against 681) and more buffers in all, but the stage estimate put tC's
@@ -91,6 +101,11 @@ clock power 0.18 mW under tB's in idle and at quarter load, and the
 routed power runs confirm it: idle 2.449 mW against 2.617 mW, quarter load
 6.048 mW against 6.216 mW, full load 21.53 mW against 21.69 mW. A looser
 leaf aim (tD) built still more buffers and cost 0.10 mW of tC's saving.
+Trials tE and tF, made while run 025 ran, looked for a shallower tree
+above the gates for the quarter-load target (0.13 mW short): a longer
+distance between the builder's cells left the builder's figures as
+tC's (buffers, latency, skew and slack), and a larger cell
+in its list built 127 more buffers and cost 0.33 mW.
 The class tables (``make power-breakdown`` on the power runs of each
 routed trial) place the saving above the gates:
 

@@ -48,4 +48,6 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 025-tBs,trial: repair round at 310 ps on run 024's routed base,8.9,0.0,10.3,not read,0,22564
 025-tC,trial: route and repair round (run 024's placement; the builder without the SDC's clock-path limit),11.9,0.0,9.6,not read,0,22605
 025-tD,trial: clock tree (tC with the leaves aimed at 76 ps),-86.6,-5160.5,not read,not read,not routed,22266
+025-tE,trial: clock tree (tC with -distance_between_buffers 150; the builder's figures as tC's),-91.7,-5761.7,not read,not read,not routed,22262
+025-tF,trial: clock tree (tC with BUFx16f among the builder's cells),-83.2,-4657.4,not read,not read,not routed,22276
 025,GDS and whole sign-off (release 1.4 second build; new tree and repair round at 310 ps),12.3,0.0,9.4,not read,0,22605
