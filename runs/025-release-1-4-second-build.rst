@@ -227,8 +227,13 @@ full and quarter load printed OPEN from the pending list), the scan flush
 
 The idle target is met and its row was taken out of ``signoff/pending``
 before the run; the full-load and quarter-load targets stay listed with
-run 025's layout's figures. ``make release`` was not run, since the goal
-is open.
+run 025's layout's figures.
+
+``make release`` ran in the same clone after the record was committed
+(``738a6bb``, 15:47 to 16:23): **SIGNOFF FAIL**, 29 checks passed,
+``record`` 25 of 25 against the committed figures, and ``goals`` failed
+on ``cell_power_mw`` alone (21.551 mW against 20.87 mW), which the
+release bars do not allow open.
 
 5 Not checked
 =============
@@ -236,8 +241,6 @@ is open.
 - ``make load-census`` was run on release 1.3's layout (record 024), not
   on this one.
 - The power runs leave out glitch power (specification section 14.9).
-- ``make release`` was not run: sign-off's goal ``cell_power_mw`` is open
-  and listed, and the release bars allow nothing open.
 - The repair round's margin of 10 ps rests on one pin's difference between
   the flow's and sign-off's extraction (0.05 ps over); ``make
   rc-compare`` was not run on this layout.
