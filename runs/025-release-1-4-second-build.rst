@@ -235,12 +235,19 @@ run 025's layout's figures.
 on ``cell_power_mw`` alone (21.551 mW against 20.87 mW), which the
 release bars do not allow open.
 
+``make rc-compare`` in the same clone after the run: the flow's final
+SPEF equals sign-off's net by net (every quantile of the capacitance and
+resistance ratios 1.00, on all 76,560 nets) and on the 200 worst paths at
+SS and at FF (0.00 ps apart; setup +12.30 and hold +9.41 ps on both
+sides). The final extraction is therefore not where run 024's 0.05 ps
+arose: the repair round extracts its own database and times both corners
+in one session, and its reading of that pin differed from sign-off's.
+
 5 Not checked
 =============
 
 - ``make load-census`` was run on release 1.3's layout (record 024), not
   on this one.
 - The power runs leave out glitch power (specification section 14.9).
-- The repair round's margin of 10 ps rests on one pin's difference between
-  the flow's and sign-off's extraction (0.05 ps over); ``make
-  rc-compare`` was not run on this layout.
+- The repair round's margin of 10 ps rests on one pin of run 024 (0.05 ps
+  over at sign-off, under the limit in the round's session).
