@@ -19,11 +19,15 @@ module mullan_rxe_tb;
   localparam int LATENCY       = 32;
   localparam int COMMAND_BOUND = 200;
 
-  // A reset clears its domain at this rising edge after the pin falls. What
-  // is accepted up to it may be lost, and the readies are low at every later
-  // edge. A level seen at a falling edge is the one that the next rising edge
-  // samples, so the readies are judged from the falling edge after this one.
+  // A reset clears its domain at this rising edge after the pin falls. No
+  // port accepts a transfer while the logic behind it is in reset, so the
+  // readies are already low at this edge, and what was accepted before it may
+  // be lost. A level seen at a falling edge is the one that the next rising
+  // edge samples, so the readies are judged from the falling edge before this
+  // edge (READY_EDGE), and m_axis_tvalid and the responses from the falling
+  // edge after it.
   localparam int CLEAR_EDGE    = 3;
+  localparam int READY_EDGE    = CLEAR_EDGE - 1;
 
   localparam int OP_END           = 1;
   localparam int OP_WAIT          = 2;
@@ -343,7 +347,7 @@ module mullan_rxe_tb;
         if (early_ready_cycle >= 0 && early_ready_cycle < cycle - 8)
           fail("an AXI4-Lite ready was high while the core was in reset");
       end else begin
-        if (cycle - core_fall_cycle >= CLEAR_EDGE && s_axis_tready)
+        if (cycle - core_fall_cycle >= READY_EDGE && s_axis_tready)
           fail("s_axis_tready high while the core is in reset");
         if (cycle - core_fall_cycle >= CLEAR_EDGE && m_axis_tvalid)
           fail("m_axis_tvalid high while the core is in reset");
@@ -361,9 +365,11 @@ module mullan_rxe_tb;
           && (s_axil_awready || s_axil_wready || s_axil_arready) && early_ready_cycle < 0)
         early_ready_cycle = cycle;
       if (control_window) begin
-        if (master_edges - control_fall_master >= CLEAR_EDGE && (!ctl_rst_n || master_edges - control_rise_master < 2)) begin
+        if (master_edges - control_fall_master >= READY_EDGE && (!ctl_rst_n || master_edges - control_rise_master < 2)) begin
           if (s_axil_awready || s_axil_wready || s_axil_arready)
             fail("AXI4-Lite ready high while the control domain is in reset");
+        end
+        if (master_edges - control_fall_master >= CLEAR_EDGE && (!ctl_rst_n || master_edges - control_rise_master < 2)) begin
           if (s_axil_bvalid || s_axil_rvalid)
             fail("AXI4-Lite response kept through a control reset");
         end
@@ -411,7 +417,7 @@ module mullan_rxe_tb;
       if (transfer) begin
         word = beats[driver_index];
         accept_cycle[driver_index] = cycle;
-        accept_lossy[driver_index] = cycle - core_fall_cycle >= 1 && cycle - core_fall_cycle <= CLEAR_EDGE;
+        accept_lossy[driver_index] = cycle - core_fall_cycle >= 1 && cycle - core_fall_cycle <= READY_EDGE;
         if (debug) $display("DEBUG accept %0d at %0d: %016h", driver_index, cycle, word[63:0]);
         if (measuring) begin
           if (measure_first < 0) begin
