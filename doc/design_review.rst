@@ -76,7 +76,7 @@ records in ``runs/``.
      - serious
      - ``ctl_clk`` is gated by the new input ``ctl_phase``, so it has the
        master's phase and no reset stops it. Ready outputs are low during a
-       core reset and a caught request gets SLVERR.
+       core reset.
      - ``+test=resets``, phase check in every run
    * - 7
      - After a lost segment and a confirmed record, the PDU unit counts on

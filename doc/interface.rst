@@ -126,9 +126,11 @@ falls. The effects of each reset are listed below.
                                 ``s_axis_tready``. A command that was pending or executing is
                                 aborted (STATUS.aborted).
    ctl_rst_n   8 clk cycles     Clears the AXI4-Lite slave and every register of section 6 to its
-                                reset value. A transfer in progress is dropped. A command already
-                                passed to the core still completes, and STATUS.busy stays 1 until
-                                it does.
+                                reset value, except the fields that show core state (STATUS.busy
+                                and STATUS.core_reset, IRQ_STATUS[0], CAND_INFO and CAND_SEQ),
+                                because the candidate queue keeps its entries. A transfer in
+                                progress is dropped. A command already passed to the core still
+                                completes, and STATUS.busy stays 1 until it does.
    =========== ================ ======================================================================
 
 The core is "in reset" (STATUS.core_reset = 1) from the assertion of
@@ -241,7 +243,7 @@ position is unknown from the next byte on.
 The PDU position is known after SETUP or CONFIRM once a decrypted byte with
 the TCP sequence number PDU_SEQ arrives, which is then byte 0 of a PDU. The
 TCP sequence number of a decrypted byte is that of its ciphertext byte. If
-the first decrypted byte after the command has a later sequence number than
+the first content byte after the command has a later sequence number than
 PDU_SEQ (a difference below 2^31), the position is stale: it stays unknown
 and RD_STATE.pdu_stale is set. The position is also unknown after a gap and
 after a record that is not application data.
@@ -268,8 +270,8 @@ Entering TRACK pushes a report (connection, reason, TCP sequence number S of
 the candidate's first byte) into a four-entry queue that firmware reads
 through CAND_INFO and CAND_SEQ. The reports of one connection enter the
 queue in the order of its byte stream. Reports of different connections
-can enter in another order when they come from bytes that are less than
-the engine's depth apart. When the queue is full the report is lost
+can enter in another order when they come from ingress beats that were
+accepted at most 16 beats apart. When the queue is full the report is lost
 and CAND_INFO.overflow is set. One report is also lost, with the same
 flag, when a report comes while two earlier ones still wait for the
 reports of records ahead of them in their streams (records whose inner
@@ -278,16 +280,20 @@ The flag is cleared
 by the write that removes the head, so a report lost between the read of
 CAND_INFO and that write leaves no trace in the flag. Firmware that must
 not miss a candidate therefore also READs the connections that it is
-resynchronising. RD_CAND_SEQ always gives the candidate of a
-connection. RD_RSEQ gives the count from the candidate once the
-candidate's own header is complete, and reads as any value before.
+resynchronising. RD_CAND_SEQ always gives the candidate of a connection
+in TRACK, and reads as any value in the other states. RD_RSEQ gives the
+count from the candidate once the candidate's own header is complete, and
+reads as any value before.
 
 CONFIRM, with TCP_SEQ = S and RSEQ = R, is accepted only while the
 connection is in TRACK with candidate S and no confirm is pending. Bytes keep
-leaving raw until the next record header that the engine reaches after the
-command has taken effect (section 7). Decryption starts with that record,
-whose sequence number is R plus its count from the candidate, and the PDU
-position is sought at PDU_SEQ. A confirm for another candidate, or for a
+leaving raw until the next record header that the engine reaches (a header
+is reached at its first byte) after the command has taken effect (section
+7). Decryption starts with that record, whose sequence number is R plus its
+count from the candidate, and the PDU position is sought at PDU_SEQ. Up to
+the end of the record before that header, a READ gives TRACK with the
+confirm pending, and from the header's fifth byte on it gives DECRYPT. In
+between, a READ may give either. A confirm for another candidate, or for a
 connection that is not in TRACK, is rejected (STATUS.error), and a gap that
 comes before the confirm takes effect makes it stale in this way.
 
@@ -352,11 +358,15 @@ A digest's status is given on the data beat that holds its last byte.
 ===========
 
 The registers are listed below. Addresses are byte addresses of 32-bit
-words. A write honours ``s_axil_wstrb`` on RW registers, and acts on CMD and
-CAND_INFO whatever the strobes. A read of WO bits returns 0. An access to an
-address that is not listed returns SLVERR, and a write there changes
-nothing. Multi-word values hold their most significant word at the lowest
-address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
+words, and an address that is not a multiple of 4 is not listed. A write
+honours ``s_axil_wstrb`` on RW registers, on KEY and SUBKEY and on
+IRQ_STATUS.done (byte 0), and acts on CMD and CAND_INFO whatever the
+strobes. A write to any other RO register returns OKAY and changes nothing.
+A read of WO bits returns 0, and bits outside the listed fields read as 0.
+An access to an address that is not listed returns SLVERR, and a write
+there changes nothing. Multi-word values hold their most significant word
+at the lowest address (KEY0 holds key bytes 0 to 3, byte 0 in bits
+[31:24]).
 
 .. table:: Register map
 
@@ -370,7 +380,8 @@ address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
    0x010   IRQ_STATUS   mixed 0        [0] candidate queue not empty (RO), [1] command done (W1C)
    0x014   IRQ_ENABLE   RW    0        [1:0] enables of IRQ_STATUS
    0x018   CAND_INFO    RO    0        [31] valid, [30] overflow, [9:8] reason, [7:0] connection;
-                                       a write removes the head entry and clears overflow
+                                       a write removes the head entry and clears overflow;
+                                       [9:0] and CAND_SEQ read as 0 while the queue is empty
    0x01C   CAND_SEQ     RO    0        TCP sequence number of the head entry's candidate
    0x020   KEY0..3      WO    0        AES key, at 0x020, 0x024, 0x028, 0x02C
    0x030   SUBKEY0..3   WO    0        hash subkey H = E(K, 0), at 0x030 to 0x03C
@@ -382,20 +393,27 @@ address (KEY0 holds key bytes 0 to 3, byte 0 in bits [31:24]).
    0x060   RD_STATE     RO    0        [1:0] state, [2] confirm pending, [3] PDU position known,
                                        [4] pdu_stale
    0x064   RD_TCP_SEQ   RO    0        expected TCP sequence number of the next segment
-   0x068   RD_RSEQ_LO   RO    0        record sequence number; in TRACK the count from the candidate,
-                                       plus RSEQ once a confirm is pending; 0 in OFF and SEARCH
+   0x068   RD_RSEQ_LO   RO    0        record sequence number; in DECRYPT that of the record in
+                                       progress, or of the next one between records (it advances at
+                                       a record's last tag byte); in TRACK the count from the
+                                       candidate, to which a following header adds one at its fifth
+                                       byte, plus RSEQ once a confirm is pending; 0 in OFF and
+                                       SEARCH
    0x06C   RD_RSEQ_HI   RO    0        bits [63:32] of the above
    0x070   RD_CAND_SEQ  RO    0        candidate's TCP sequence number
    ======= ============ ===== ======== =============================================================
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. It is a
+register, and follows a write of IRQ_ENABLE, IRQ_STATUS or CAND_INFO within
+three ``ctl_clk`` cycles of its acceptance.
 STATUS.busy is 1 from the write of CMD until the command has taken effect
 or has been aborted, and IRQ_STATUS.done is set in both cases.
 STATUS.error and STATUS.aborted describe the last command and are cleared
-by the next write of CMD. RD_STATE bits [3] and [4] describe the PDU
-position in DECRYPT only, and read as any value in the other states. The
-response to an AXI4-Lite transfer never depends on the core, so a transfer
-that a core reset meets is answered as at any other time.
+by the next write of CMD. An aborted command leaves STATUS.error 0.
+RD_STATE bits [3] and [4] describe the PDU position in DECRYPT only, and
+read as any value in the other states. The response to an AXI4-Lite
+transfer never depends on the core, so a transfer that a core reset meets
+is answered as at any other time.
 
 7 Commands
 ==========
@@ -418,7 +436,8 @@ ignored. The commands are listed below.
    3      CONFIRM   held     As in section 5.4. Rejected unless it matches.
    4      REKEY     held     KEY, SUBKEY and IV are loaded. State is unchanged.
    5      READ      held     RD_STATE to RD_CAND_SEQ are loaded with the connection's state.
-   others .         .        Rejected (STATUS.error).
+   others .         .        Rejected at once (STATUS.error, IRQ_STATUS.done; STATUS.busy
+                             stays 0).
    ====== ========= ======== ======================================================================
 
 A held command takes effect between two segments of its connection: every

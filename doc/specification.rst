@@ -510,8 +510,7 @@ assertion. After its release the core marks all 256 connections OFF (about
 by the reset leaves raw. A command that was pending or executing is aborted
 (STATUS.aborted). The control domain keeps its registers. It holds
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low while the core
-is in reset, answers an access already passed to the core with SLVERR and
-still delivers a response that is pending.
+is in reset and still delivers a response that is pending.
 
 A control reset alone clears the AXI4-Lite slave and the registers to their
 reset values and drops a transfer in progress. The core keeps running. A
@@ -598,9 +597,10 @@ later of the CMD write and the last beat of that partly accepted segment.
 The commands run measures at most 54 cycles after that beat and at most 52
 after a CMD write with no segment of the connection in flight.
 
-READ waits, without holding ingress, until the segments of its connection
-that were in flight at the CMD write have left the table, then reads each
-unit's context. The core counts those segments at the write.
+READ holds its connection's next segment at ingress like the other held
+commands. It waits until the segments of its connection that were in
+flight at the CMD write have left the table, then reads each unit's
+context. The core counts those segments at the write.
 
 9.3 Inner content type
 ----------------------
@@ -709,8 +709,8 @@ position is never taken from a sequence number that has passed.
 9.6 Reset of one domain
 -----------------------
 
-The ready outputs behind a domain are low while that domain is in reset, and
-an AXI4-Lite access caught by a core reset is answered with SLVERR (section 7).
+The ready outputs behind a domain are low while that domain is in reset
+(section 7).
 
 9.7 Cases of the second review
 ------------------------------
