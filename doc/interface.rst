@@ -105,13 +105,21 @@ at those edges.
 3.3 Resets
 ----------
 
-Both resets may fall at any time. Each passes a two-stage synchroniser in
-its own clock domain, and every register takes a synchronous reset, so a
-reset clears its domain at the third rising edge of the domain's clock
-after the pin falls. A beat or transfer accepted at one of those three
-edges may be lost. The readies that a reset holds low, on either clock,
-are low from the fourth rising edge of their own clock after the pin
-falls. The effects of each reset are listed below.
+Both resets may fall at any time. Each is asserted asynchronously at its
+pin, which clears the reset's two-stage synchroniser, so the domain is in
+reset from the pin's fall. The reset is released through the two stages in
+its own clock domain. The readies that a reset holds low
+(``s_axis_tready`` for the core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` for either reset) are registers
+cleared asynchronously by the synchronised reset. Each is low from the
+reset's assertion until the reset ends, so no port accepts a transfer at any
+clock edge after the fall. Every other register takes the synchronous
+reset at the first rising edge of its clock after the fall, or at the
+second if the fall comes too close before the first. From that edge on
+``m_axis_tvalid`` is low in a core reset, and ``s_axil_bvalid`` and
+``s_axil_rvalid`` are low in a control reset. A beat or transfer accepted
+before the fall is a transfer in progress, which the reset may drop. The
+effects of each reset are listed below.
 
 .. table:: Resets
 
@@ -134,12 +142,10 @@ falls. The effects of each reset are listed below.
    =========== ================ ======================================================================
 
 The core is "in reset" (STATUS.core_reset = 1) from the assertion of
-``rst_n`` until the marking of connections ends. While the core or the
-control domain is in reset, ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are low. A response already pending (``bvalid`` or
-``rvalid`` high) is still delivered during a core reset, and is dropped by a
-control reset. Within 8 ``ctl_clk`` cycles after both domains are out of
-reset the slave accepts transfers again. Within 300 ``clk`` cycles after
+``rst_n`` until the marking of connections ends. A response already
+pending (``bvalid`` or ``rvalid`` high) is still delivered during a core
+reset. Within 8 ``ctl_clk`` cycles after both domains are out of reset the
+slave accepts transfers again. Within 300 ``clk`` cycles after
 ``rst_n`` is deasserted ``s_axis_tready`` is high again. A beat or a
 transfer presented in the first cycle in which its ready is high is
 accepted normally.
@@ -214,10 +220,12 @@ TRACK with the next record header as its candidate (reason 2, section 5.4).
 The decrypted content of such a record has already left as PDU bytes, and
 the record-end beat tells the consumer to discard it.
 
-An implausible header in DECRYPT sends the connection to SEARCH at that
-header's first byte. A record whose tag fails (status 2) and whose inner
-content type byte is 23 changes nothing else: the connection stays in
-DECRYPT.
+An implausible header in DECRYPT, the header that starts decryption after
+a CONFIRM included, sends the connection to SEARCH at that header's first
+byte, and the header's bytes leave raw (section 5.5 gives the beat of those
+that came in earlier segments). A record whose tag fails (status 2) and
+whose inner content type byte is 23 changes nothing else: the connection
+stays in DECRYPT.
 
 5.3 PDUs
 --------
@@ -301,9 +309,10 @@ comes before the confirm takes effect makes it stale in this way.
 ----------------
 
 Every egress beat carries a contiguous run of bytes of one ingress beat, or
-no bytes at all. The bytes are moved down to byte 0, ``m_axis_tkeep`` has
-its ones contiguous from bit 0, and unkept bytes of ``m_axis_tdata`` are 0.
-The engine never reorders: egress beats leave in the order of the ingress
+no bytes at all, except the beat of held header bytes given at the end of
+this section. The bytes are moved down to byte 0, ``m_axis_tkeep`` has its
+ones contiguous from bit 0, and unkept bytes of ``m_axis_tdata`` are 0.
+With the same exception, egress beats leave in the order of the ingress
 bytes that they carry, across all connections. The kinds of beat are listed
 below.
 
@@ -353,6 +362,25 @@ status fields are given below.
    ====== ================================================================================
 
 A digest's status is given on the data beat that holds its last byte.
+
+The type and version bytes of a record header are checked as they arrive,
+so a header can be found implausible at any of its five bytes. When a
+header of a connection in DECRYPT (the header that starts decryption after
+a CONFIRM included) is found implausible at a byte in a later segment than
+its first byte, the 1 to 4 bytes of it that came in the connection's
+earlier segments, one or several, have passed as header bytes without a
+beat. These held bytes leave as one raw beat of their own, with 1 to 4 ones
+in ``m_axis_tkeep`` from bit 0, the bytes in stream order from byte 0,
+``m_axis_raw`` 1, ``m_axis_conn`` the connection, and every other sideband
+and ``m_axis_tlast`` 0. It is the first beat that the segment holding the
+deciding byte produces, ahead of the raw beats of that segment's own bytes,
+and segments of other connections that came in between leave before it. A
+header found implausible within the segment of its first byte needs no
+such beat, since its earlier bytes leave raw in that segment's beats. If
+the connection's next segment is a gap, or a core reset or a command that
+sets the connection's state (SETUP, TEARDOWN, or CONFIRM taking effect)
+comes before the deciding byte, the header is never decided and its held
+bytes do not leave.
 
 6 Registers
 ===========

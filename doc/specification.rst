@@ -497,18 +497,25 @@ its phase.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
 asserted asynchronously at the pins and released through a two-stage
-synchroniser in their own domain. Every other flip-flop takes a synchronous
-reset from the synchroniser output, because the kit's scan flip-flops have no
-asynchronous one. The control domain samples the core reset as a timed signal
-at a ``ctl_clk`` edge. No port accepts a transfer while the logic behind it is
-in reset.
+synchroniser in their own domain. The pin clears both stages of its
+synchroniser, so the domain is in reset from the pin's fall. The ready outputs
+that a reset holds low (``s_axis_tready`` for the core reset, and
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for either reset)
+are registers cleared asynchronously by the synchronised reset, so each is low
+from the fall until the reset ends. The synchronisers' flip-flops and these
+readies are the only asynchronous flip-flops. Every other flip-flop takes a
+synchronous reset from the synchroniser output, because the kit's scan
+flip-flops have no asynchronous one. It takes the reset at the first rising
+edge of its clock after the fall, or at the second when the fall comes too
+close before the first. The control domain samples the core reset as a timed
+signal at a ``ctl_clk`` edge. No port accepts a transfer while the logic behind
+it is in reset.
 
 A core reset alone clears the stream pipeline, the command execution and the
-candidate queue. ``s_axis_tready`` and ``m_axis_tvalid`` are low from its
-assertion. After its release the core marks all 256 connections OFF (about
-260 cycles) before ``s_axis_tready`` rises, so the remainder of a segment cut
-by the reset leaves raw. A command that was pending or executing is aborted
-(STATUS.aborted). The control domain keeps its registers. It holds
+candidate queue. After its release the core marks all 256 connections OFF
+(about 260 cycles) before ``s_axis_tready`` rises, so the remainder of a
+segment cut by the reset leaves raw. A command that was pending or executing is
+aborted (STATUS.aborted). The control domain keeps its registers. It holds
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low while the core
 is in reset and still delivers a response that is pending.
 
@@ -552,16 +559,17 @@ and ``test_mode`` and ``scan_en`` are 0. In ``shift`` the constraints set
 ``scan_en`` and ``test_mode`` to 1 by case analysis, ``scan_clk`` enters on
 port ``clk`` and ``test_mode`` holds every ICG open, the ``ctl_clk`` gate
 included, so every register shifts on ``scan_clk``. Sixteen chains run from
-``scan_in[15:0]`` to ``scan_out[15:0]``.
+``scan_in[15:0]`` to ``scan_out[15:0]``. The asynchronous flip-flops of
+section 7.1, those of the reset synchronisers and the readies, are on no
+chain.
 
 The chains are first stitched by location after global placement, each
 over a vertical strip of equal flop count, so that both ends lie near the
 scan pins on the south edge. Once the clock tree is built, each chain keeps
 its flops but takes them leaf net by leaf net, because two neighbours on
 different leaf nets see the tree's skew on their shift path and need hold
-buffers. A synchroniser's first stage is always followed by its own second
-stage, and no chain ends on a first stage. On layout run 016 this cut the
-hold buffers at the tree stage from 8,701 to 2,363.
+buffers. On layout run 016 this cut the hold buffers at the tree stage from
+8,701 to 2,363.
 
 9 Hazard rules
 ==============
@@ -709,8 +717,9 @@ position is never taken from a sequence number that has passed.
 9.6 Reset of one domain
 -----------------------
 
-The ready outputs behind a domain are low while that domain is in reset
-(section 7).
+The ready outputs behind a domain are low from the fall of its reset until
+the domain is out of reset, so no transfer is accepted at a clock edge after
+the fall (section 7.1).
 
 9.7 Cases of the second review
 ------------------------------
