@@ -369,6 +369,7 @@ class Engine:
     def __init__(self):
         self.registers = Registers()
         self.segment_count = 0
+        self.held_count = 0
         self.core_reset()
 
     def core_reset(self):
@@ -410,7 +411,10 @@ class Engine:
     def segment_beats(self):
         """Egress beats of each ingress beat of the open segment so far."""
         conn = self.segment["conn"]
-        return [self._group(conn, events) for events in self.segment["events"]]
+        groups = [self._group(conn, events) for events in self.segment["events"]]
+        if self.segment.get("held"):
+            groups[0].insert(0, Beat("raw", conn, self.segment["held"]))
+        return groups
 
     def end_segment(self):
         """Closes the segment and returns the egress beats of each of its ingress beats."""
@@ -564,14 +568,20 @@ class Engine:
                 self.candidates.push(CandidateEntry(context.index, 2, context.candidate_seq))
 
     def _implausible(self, context, events):
-        # The header's bytes leave raw in the beats that carried them. Those of
-        # an earlier segment have already left, which the interface does not settle.
+        # The header's bytes of this segment leave raw in the beats that carried
+        # them. Those of earlier segments left as header bytes without a beat,
+        # so they leave as one raw beat of their own ahead of this segment's beats.
         header = bytes(context.header)
         segment = self.segment
-        if any(number != segment["id"] for number, _, _ in context.header_seqs):
-            raise AmbiguousCase("implausible header split across segments")
-        for (_, beat, place), value in zip(context.header_seqs, header):
-            segment["events"][beat][place] = ("raw", value)
+        held = bytearray()
+        for (number, beat, place), value in zip(context.header_seqs, header):
+            if number == segment["id"]:
+                segment["events"][beat][place] = ("raw", value)
+            else:
+                held.append(value)
+        if held:
+            segment["held"] = bytes(held)
+            self.held_count += 1
         context.state = SEARCH
         context.window = []
         context.pdu.lose()

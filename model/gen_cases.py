@@ -1774,19 +1774,18 @@ def refill(scenario, sender, flagged):
 
 
 def probe_segment(model, conn, seq, data):
-    """True when the model settles the segment on its own connection."""
+    """True when the segment decides no implausible header that began in an
+    earlier segment. The random runs leave such segments to tests/regress."""
     probe = engine.Engine.__new__(engine.Engine)
     probe.registers = model.registers
     probe.segment_count = model.segment_count
+    probe.held_count = 0
     probe.connections = list(model.connections)
     probe.connections[conn] = copy.deepcopy(model.connections[conn])
     probe.candidates = engine.CandidateQueue()
     probe.segment = None
-    try:
-        probe.process_segment(conn, seq, data)
-    except engine.AmbiguousCase:
-        return False
-    return True
+    probe.process_segment(conn, seq, data)
+    return probe.held_count == 0
 
 
 def in_split_window(context):
