@@ -201,6 +201,7 @@ class Scenario:
         self.command_pending = False
         self.reports = None
         self.offered = 0
+        self.header_line = HEADER_LINE
 
     # ------------------------------------------------------------------
     # Raw command words
@@ -563,13 +564,13 @@ class Scenario:
         self.drain()
         self.op(OP_END)
         end_word = 1 << 191
-        write_hex(os.path.join(directory, self.name + ".ops.hex"), self.ops + [end_word], 48)
-        write_hex(os.path.join(directory, self.name + ".beats.hex"), self.beat_words + [end_word], 48)
+        write_hex(os.path.join(directory, self.name + ".ops.hex"), self.ops + [end_word], 48, self.header_line)
+        write_hex(os.path.join(directory, self.name + ".beats.hex"), self.beat_words + [end_word], 48, self.header_line)
         words = [pack_expected(beat) for beat in self.expected] + [end_word]
-        write_hex(os.path.join(directory, self.name + ".expect.hex"), words, 48)
+        write_hex(os.path.join(directory, self.name + ".expect.hex"), words, 48, self.header_line)
         if self.reports is not None:
             words = [pack_report(*report) for report in self.reports] + [end_word]
-            write_hex(os.path.join(directory, self.name + ".reports.hex"), words, 48)
+            write_hex(os.path.join(directory, self.name + ".reports.hex"), words, 48, self.header_line)
         return {"ops": len(self.ops), "beats": len(self.beat_words), "expected": len(self.expected)}
 
 
@@ -599,8 +600,8 @@ def pack_report(conn, reason, seq, beat_index):
     return (conn & 0xFF) | ((reason & 0x3) << 8) | ((seq & MASK32) << 32) | ((beat_index & MASK32) << 64)
 
 
-def write_hex(path, words, digits):
+def write_hex(path, words, digits, header_line=HEADER_LINE):
     with open(path, "w") as handle:
-        handle.write(HEADER_LINE)
+        handle.write(header_line)
         for word in words:
             handle.write("%0*x\n" % (digits, word))
