@@ -14,9 +14,10 @@ SIM_BENCH     := tb/mullan_rxe_tb.sv
 SIM_MODELS    := $(sort $(wildcard rtl/models/*.sv)) \
                  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RUNS      := workload idle quarter resets resync split errors types commands small backpressure random
-SIM_OPTIONS   := --binary --timing -j 4 -Wno-fatal --top-module $(SIM_TOP)
+SIM_FLAGS     := --binary --timing -j 4 -Wno-fatal
+SIM_OPTIONS   := $(SIM_FLAGS) --top-module $(SIM_TOP)
 
-.PHONY: sim sim-build sim-run
+.PHONY: sim sim-build sim-run sim-two-build reset-build
 
 # ----------------------------------------------------------------------------
 # Build
@@ -30,18 +31,47 @@ $(SIM_DIR)/obj/sim: $(RTL_FILES) $(SIM_BENCH) $(filter rtl/%,$(SIM_MODELS))
 	  $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -E '%Error' $(SIM_DIR)/build.log | head -n 30; exit 1; }
 
+# The testbench at ROUND_UNITS = 2. The override is a second top, so this
+# build names no top module.
+SIM_TWO_DIR      := $(SIM_DIR)/two_units
+SIM_TWO_OVERRIDE := tests/round_units/round_units_2.sv
+
+sim-two-build: $(SIM_TWO_DIR)/obj/sim
+
+$(SIM_TWO_DIR)/obj/sim: $(RTL_FILES) $(SIM_BENCH) $(SIM_TWO_OVERRIDE) $(filter rtl/%,$(SIM_MODELS))
+	mkdir -p $(SIM_TWO_DIR)/obj
+	$(POPPY) verilate $(SIM_FLAGS) -Wno-MULTITOP -Mdir $(SIM_TWO_DIR)/obj -o sim \
+	  $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH) $(SIM_TWO_OVERRIDE) > $(SIM_TWO_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(SIM_TWO_DIR)/build.log | head -n 30; exit 1; }
+
+# The bench of the readies around a reset's fall.
+RESET_DIR   := $(SIM_DIR)/reset
+RESET_BENCH := tests/reset/reset_tb.sv
+
+reset-build: $(RESET_DIR)/obj/sim
+
+$(RESET_DIR)/obj/sim: $(RTL_FILES) $(RESET_BENCH) $(filter rtl/%,$(SIM_MODELS))
+	mkdir -p $(RESET_DIR)/obj
+	$(POPPY) verilate $(SIM_FLAGS) --top-module reset_tb -Mdir $(RESET_DIR)/obj -o sim \
+	  $(SIM_MODELS) $(RTL_FILES) $(RESET_BENCH) > $(RESET_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(RESET_DIR)/build.log | head -n 30; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-# sim_one NAME,PLUSARGS: run from the repository root, period last, as sign-off does
-sim_one = start=$$(date +%s.%N); \
-	$(SIM_DIR)/obj/sim $(2) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(1).log 2>&1; \
+# sim_with DIR,NAME,PLUSARGS: the build in DIR, run from the repository root
+# with the period last, as sign-off does; the log is DIR/NAME.log
+sim_with = start=$$(date +%s.%N); \
+	$(1)/obj/sim $(3) +period_ns=$(SIM_PERIOD_NS) > $(1)/$(2).log 2>&1; \
 	end=$$(date +%s.%N); \
-	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$(1).log | tail -n 1); \
-	printf '%-13s %6.2f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$${verdict:-BENCH FAIL no verdict}"; \
-	grep -E '^FIGURE' $(SIM_DIR)/$(1).log | sed 's/^/              /'; \
-	test "$$(grep -vE '^- |^ *$$' $(SIM_DIR)/$(1).log | tail -n 1)" = "BENCH PASS"
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(2).log | tail -n 1); \
+	printf '%-13s %6.2f s  %s\n' $(2) $$(echo "$$end - $$start" | bc) "$${verdict:-BENCH FAIL no verdict}"; \
+	grep -E '^FIGURE' $(1)/$(2).log | sed 's/^/              /'; \
+	test "$$(grep -vE '^- |^ *$$' $(1)/$(2).log | tail -n 1)" = "BENCH PASS"
+
+# sim_one NAME,PLUSARGS: the release build
+sim_one = $(call sim_with,$(SIM_DIR),$(1),$(2))
 
 sim: sim-build
 	@status=0; \
