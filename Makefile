@@ -126,10 +126,11 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # The function checks of sign-off, then the flow through global placement
 # with its own checks and the equivalence proof, then the early sign-off on
-# that placement and the four-state run.
+# that placement and the four-state run, and last the regression cases, the
+# reset testbench and the runs at two round units.
 test: ci
 
-ci: ci-function ci-random record-rate ci-flow ci-early xprop
+ci: ci-function ci-random record-rate ci-flow ci-early xprop regress sim-two-units
 
 # A short seed of the resynchronisation run, beside the long one that the
 # random run of the bench holds.
