@@ -150,7 +150,10 @@ module mrx_ghash #(
       if (is_header[index]) begin
         offset[index] = {1'b0, beat_header_rotate + 3'(index)};
       end else if (is_tag[index]) begin
-        offset[index] = beat_tag_rotate + 4'(index);
+        // A record without content puts the next tag's first byte in the
+        // beat that ends this tag, and the rotation is the later tag's.
+        // The last byte of a tag is therefore placed at 15 by its class.
+        offset[index] = (beat_tag_rotate + 4'(index)) | {4{is_tag_last[index]}};
       end else if (beat_pop_split && split_mask[index]) begin
         offset[index] = 4'(index) - {1'b0, beat_split};
       end else begin

@@ -721,6 +721,8 @@ module mrx_record (
       if (set_header_rotate) begin
         header_rotate <= 3'(header_count) - pointer[2:0];
       end
+      // A beat can end one tag and start the next (L = 17). The later
+      // tag's rotation is kept, and GHASH places a last tag byte by class.
       if (set_tag_rotate) begin
         tag_rotate <= 4'd0 - remain[3:0] - pointer;
       end
