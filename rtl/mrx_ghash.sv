@@ -480,7 +480,17 @@ module mrx_ghash #(
                  & ~(fold_valid & pack_is_fold)
                  & ~((multiply_busy | fold_write) & (fold_write_conn == pack_conn));
   assign fetch = load_now | preload;
-  assign execute = op_valid & ~load_wait & ~multiply_busy & (~op_load | fold_forward) & ~((op_kind == OpTag) & result_full);
+
+  // With four folds, a tag whose H and Y are read while a fold runs can be
+  // ready in the cycle in which that fold ends and pushes the result of the
+  // tag taken behind it. The queue takes one push a cycle, so the later tag
+  // waits. With three folds the two cycles of the read keep them apart, and
+  // the term is left out of execute.
+  localparam bit TagClash = (FOLDS > 3);
+  logic tag_held;
+
+  assign tag_held = result_full | (TagClash & tag_waiting);
+  assign execute = op_valid & ~load_wait & ~multiply_busy & (~op_load | fold_forward) & ~((op_kind == OpTag) & tag_held);
 
   // A tag or a write-back behind the fold in flight is taken at once and
   // completes with that fold, so the multiplier starts the next record's
