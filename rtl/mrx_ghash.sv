@@ -150,7 +150,10 @@ module mrx_ghash #(
       if (is_header[index]) begin
         offset[index] = {1'b0, beat_header_rotate + 3'(index)};
       end else if (is_tag[index]) begin
-        offset[index] = beat_tag_rotate + 4'(index);
+        // A record without content puts the next tag's first byte in the
+        // beat that ends this tag, and the rotation is the later tag's.
+        // The last byte of a tag is therefore placed at 15 by its class.
+        offset[index] = (beat_tag_rotate + 4'(index)) | {4{is_tag_last[index]}};
       end else if (beat_pop_split && split_mask[index]) begin
         offset[index] = 4'(index) - {1'b0, beat_split};
       end else begin
@@ -477,7 +480,17 @@ module mrx_ghash #(
                  & ~(fold_valid & pack_is_fold)
                  & ~((multiply_busy | fold_write) & (fold_write_conn == pack_conn));
   assign fetch = load_now | preload;
-  assign execute = op_valid & ~load_wait & ~multiply_busy & (~op_load | fold_forward) & ~((op_kind == OpTag) & result_full);
+
+  // With four folds, a tag whose H and Y are read while a fold runs can be
+  // ready in the cycle in which that fold ends and pushes the result of the
+  // tag taken behind it. The queue takes one push a cycle, so the later tag
+  // waits. With three folds the two cycles of the read keep them apart, and
+  // the term is left out of execute.
+  localparam bit TagClash = (FOLDS > 3);
+  logic tag_held;
+
+  assign tag_held = result_full | (TagClash & tag_waiting);
+  assign execute = op_valid & ~load_wait & ~multiply_busy & (~op_load | fold_forward) & ~((op_kind == OpTag) & tag_held);
 
   // A tag or a write-back behind the fold in flight is taken at once and
   // completes with that fold, so the multiplier starts the next record's
