@@ -52,6 +52,7 @@ module mrx_ingress #(
   input  logic [31:0]  beat_aux,
   input  logic         beat_open,
   input  logic         beat_patch,
+  input  logic         beat_prefix,
 
   input  logic         segment_push,
   output logic         segment_full,
@@ -271,6 +272,7 @@ module mrx_ingress #(
 
   // The tracker holds a beat from gate_pop until it pushes it, as its own
   // beat_valid does. Only then, or with beats stored, can the pointers move.
+  // A prefix beat goes ahead of the beat in hand, which the tracker keeps.
   logic tracker_busy;
   logic beat_active;
 
@@ -279,7 +281,7 @@ module mrx_ingress #(
       tracker_busy <= 1'b0;
     end else if (gate_pop) begin
       tracker_busy <= 1'b1;
-    end else if (beat_push) begin
+    end else if (beat_push && !beat_prefix) begin
       tracker_busy <= 1'b0;
     end
   end

@@ -82,6 +82,7 @@ module mrx_record (
   output logic [31:0]  beat_aux,
   output logic         beat_open,
   output logic         beat_patch,
+  output logic         beat_prefix,
   input  logic         crypt_empty,
   input  logic         crypt_held,
   output logic         segment_push,
@@ -145,6 +146,8 @@ module mrx_record (
   logic        content_seen;
   logic        lose;
   logic        continuing;
+  logic        prefix_pending;
+  logic        prefix_sent;
 
   // forwarding and write-back
   logic        forward_valid;
@@ -199,6 +202,7 @@ module mrx_record (
   logic         region_content;
   logic         annotate_pop;
   logic         patch_previous;
+  logic         prefix_release;
   logic         early_request;
   logic         block_zero_sent;
   logic         header_stop;
@@ -348,6 +352,7 @@ module mrx_record (
     region_content = 1'b0;
     annotate_pop = 1'b0;
     patch_previous = 1'b0;
+    prefix_release = 1'b0;
     early_request = 1'b0;
     header_stop = 1'b0;
 
@@ -449,7 +454,8 @@ module mrx_record (
               // An implausible header takes no bytes in this region. It
               // first waits until decrypt has checked the inner type of
               // every earlier record, which an open beat cannot hold.
-              // Its bytes in the previous beat of the segment leave raw.
+              // Its bytes in the previous beat of the segment leave raw,
+              // and those of earlier segments as a prefix beat.
               region_next = pointer;
               region_left = available;
               header_stop = 1'b1;
@@ -462,9 +468,15 @@ module mrx_record (
                 next_rseq = '0;
                 next_aux = '0;
               end else if (!conn_flagged) begin
-                // back to the search from the header's first byte
-                next_state = StateSearch;
-                next_aux = '0;
+                // back to the search from the header's first byte, a cycle
+                // later when a prefix beat leaves first
+                prefix_release = (header_count != 3'd0) & first & ~prefix_pending;
+                if (prefix_release) begin
+                  next_aux = aux;
+                end else begin
+                  next_state = StateSearch;
+                  next_aux = '0;
+                end
               end else begin
                 // An earlier record was not application data, so the
                 // connection is in TRACK from the header after it. The
@@ -804,6 +816,27 @@ module mrx_record (
     end
   end
 
+  // The bytes of an implausible header that came in earlier segments left
+  // as header bytes, without a beat. They leave raw in the next cycle, as
+  // the first beat of this segment, while the header region is repeated.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefix_pending <= 1'b0;
+    end else if (advance) begin
+      prefix_pending <= prefix_release;
+    end
+  end
+
+  // The prefix beat opens the segment downstream, so the beat's own bytes
+  // follow it as a later beat of the segment.
+  always_ff @(posedge clk) begin
+    if (taking) begin
+      prefix_sent <= 1'b0;
+    end else if (prefix_pending) begin
+      prefix_sent <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (taking && gate_first) begin
       if (gap) begin
@@ -949,17 +982,35 @@ module mrx_record (
   // Beat and segment out
   // ==========================================================================
 
-  assign beat_push = advance & beat_done;
-  assign beat_data = data;
-  assign beat_class = classes | region_class;
+  // prefix beat of the header's bytes held
+  logic [63:0] prefix_data;
+  logic [23:0] prefix_class;
+
+  // Type and version are known once checked, and the first length byte is
+  // kept for the length.
+  assign prefix_data = {32'h0, header_high, 8'h03, 8'h03, 8'h17};
+  assign prefix_class = prefix_pending ? fill(4'd0, {1'b0, header_count}, ClassRaw) : '0;
+
+  // The prefix beat is pushed without a room check. Its header waited until
+  // decrypt had taken every earlier beat, so both FIFOs are empty.
+  always_ff @(posedge clk) begin
+    if (!rst && prefix_pending) begin
+      assert (advance && !beat_full && !segment_full && header_stop && next_state == StateSearch)
+        else $error("mrx_record: prefix beat without room or header");
+    end
+  end
+
+  assign beat_push = (advance & beat_done) | prefix_pending;
+  assign beat_data = prefix_pending ? prefix_data : data;
+  assign beat_class = classes | region_class | prefix_class;
   assign beat_rotate = set_rotate ? new_rotate : rotate;
   assign beat_split = (annotate_pop && !request_pop_first) ? request_split : split;
   assign beat_pop_first = pop_first | (annotate_pop & request_pop_first);
   assign beat_pop_split = pop_split | (annotate_pop & ~request_pop_first);
   assign beat_header_rotate = set_header_rotate ? 3'(header_count) - pointer[2:0] : header_rotate;
   assign beat_tag_rotate = set_tag_rotate ? 4'd0 - remain[3:0] - pointer : tag_rotate;
-  assign beat_first = first;
-  assign beat_last = last;
+  assign beat_first = first & ~prefix_sent;
+  assign beat_last = last & ~prefix_pending;
   assign beat_conn = conn;
   assign beat_aux = {set_tag_last ? rseq[15:0] : aux_field[31:16], set_type ? {1'b0, aux} : aux_field[15:0]};
 
@@ -968,9 +1019,12 @@ module mrx_record (
   // never ends a beat, so it is left out, as release 1.0 had it.
   assign beat_open = (next_state == StateDecrypt) & (next_remain == '0) & (next_aux[2:0] != 3'd0) & ~header_stop;
   assign beat_patch = advance & patch_previous;
+  assign beat_prefix = prefix_pending;
 
-  assign segment_push = advance & beat_done & first;
-  assign segment_seq = beat_seq;
+  // The prefix beat stands eight bytes ahead of the segment, so that decrypt
+  // counts the segment's own beats from its sequence number.
+  assign segment_push = (advance & beat_done & first & ~prefix_sent) | prefix_pending;
+  assign segment_seq = prefix_pending ? beat_seq - 32'd8 : beat_seq;
   assign segment_lose = lose;
   assign segment_continue = continuing;
 

@@ -430,6 +430,7 @@ module mullan_rxe #(
   logic [31:0]  beat_aux;
   logic         beat_open;
   logic         beat_patch;
+  logic         beat_prefix;
   logic         crypt_empty;
   logic         crypt_held;
   logic         track_flagged;
@@ -510,6 +511,7 @@ module mullan_rxe #(
     .beat_aux              (beat_aux),
     .beat_open             (beat_open),
     .beat_patch            (beat_patch),
+    .beat_prefix           (beat_prefix),
     .segment_push          (segment_push),
     .segment_full          (segment_full),
     .segment_seq           (segment_seq),
@@ -804,6 +806,7 @@ module mullan_rxe #(
     .beat_aux            (beat_aux),
     .beat_open           (beat_open),
     .beat_patch          (beat_patch),
+    .beat_prefix         (beat_prefix),
     .crypt_empty         (crypt_empty),
     .crypt_held          (crypt_held),
     .segment_push        (segment_push),
