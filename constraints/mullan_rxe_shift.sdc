@@ -22,9 +22,10 @@ set_max_transition -clock_path 80 [get_clocks scan_clk]
 # Shift mode selects the scan inputs of every flip-flop.
 set_case_analysis 1 [get_ports scan_en]
 
-# test_mode holds the ctl_clk gate and every clock gate open, so all
-# registers shift on scan_clk.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode holds every clock gate open for shift but is left free here.
+# Set to 1 by case analysis, the kit's clock gate keeps only its falling
+# arc from CLK to GCLK in the timer, so no gated register is clocked. Free,
+# every gate passes scan_clk and the enables into the gates are timed too.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
