@@ -6,16 +6,33 @@
 foreach lib $::env(MULLAN_LIBS) {
   read_liberty $lib
 }
-read_db $::env(MULLAN_ODB)
-set block [ord::get_db_block]
+
+# OpenSTA alone has no database, so it reads the stage's netlist and
+# judges the constraints only.
+set layout [expr {[info commands read_db] ne ""}]
+if {$layout} {
+  read_db $::env(MULLAN_ODB)
+} else {
+  read_verilog $::env(MULLAN_VERILOG)
+  link_design $::env(MULLAN_TOP)
+}
 set failures 0
 
 proc result {name passed detail} {
-  upvar failures failures
+  upvar #0 failures failures
   puts "CHECK $name: [expr {$passed ? {pass} : {FAIL}}] $detail"
   if {!$passed} {
     incr failures
   }
+}
+
+proc finish {scope} {
+  if {$::failures > 0} {
+    puts "FAIL $::failures checks"
+    exit 1
+  }
+  puts "PASS $scope checks"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -26,24 +43,77 @@ with_output_to_variable text {
   read_sdc $::env(MULLAN_SDC)
 }
 puts -nonewline $text
-set unmatched [regexp -all -line {^\[WARNING STA-} $text]
+set unmatched [regexp -all -line {^(\[WARNING STA-|Warning: )} $text]
 result "constraints of [file tail $::env(MULLAN_SDC)]" [expr {$unmatched == 0}] "$unmatched warnings while reading"
 
-# Gated registers are untimed in shift mode here (the gates are held open
-# through SE), so endpoints are judged in functional mode alone.
-if {$::env(MULLAN_ENDPOINTS)} {
-  with_output_to_variable text {
-    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+# check_setup lists an endpoint that only unclocked ports reach, such as
+# the first stage of a reset synchroniser, even where set_max_delay bounds
+# it. Such an endpoint passes only if every startpoint that reaches it has
+# a bounded path to it.
+proc bounded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
   }
-  puts -nonewline $text
-  set gaps [regexp -all -line {^\[WARNING} $text]
-  result "constrained endpoints" [expr {$gaps == 0}] "$gaps warnings from check_setup"
+  set starts [expr {$pin eq "" ? {} : [get_fanin -to $pin -startpoints_only -flat]}]
+  if {[llength $starts] == 0} {
+    return 0
+  }
+  foreach start $starts {
+    set ends [find_timing_paths -from $start -to $pin -path_delay max]
+    if {[llength $ends] == 0 || ![[lindex $ends 0] is_path_delay]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+with_output_to_variable text {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+}
+puts -nonewline $text
+
+# The timer prints each finding as a plain "Warning:" line and lists its
+# pins below it.
+set listed {}
+foreach line [split $text \n] {
+  if {[regexp {^(\[WARNING|Warning)} $line]} {
+    set heading $line
+    dict set listed $heading {}
+  } elseif {[info exists heading] && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict lappend listed $heading $name
+  }
+}
+
+set gaps {}
+set bounded_ends {}
+dict for {heading names} $listed {
+  if {[llength $names] == 0} {
+    lappend gaps $heading
+  }
+  foreach name $names {
+    if {[string match "*unconstrained endpoint*" $heading] && [bounded $name]} {
+      lappend bounded_ends $name
+    } else {
+      lappend gaps $name
+    }
+  }
+}
+set detail "[llength $gaps] unconstrained, [llength $bounded_ends] bounded by set_max_delay alone"
+if {[llength $gaps] > 0} {
+  append detail " (first [lindex $gaps 0])"
+}
+result "constrained endpoints" [expr {[llength $gaps] == 0}] $detail
+
+if {!$layout} {
+  finish constraint
 }
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
+set block [ord::get_db_block]
 set die [$block getDieArea]
 set boxes {}
 set illegal {}
@@ -92,8 +162,4 @@ foreach net {VDD VSS} {
   result "grid $net" $passed [expr {$passed ? "" : $message}]
 }
 
-if {$failures > 0} {
-  puts "FAIL $failures checks"
-  exit 1
-}
-puts "PASS layout checks"
+finish layout
