@@ -109,11 +109,18 @@ write_def = test $(FLOW_RESULTS)/$(1).def -nt $(FLOW_RESULTS)/$(1).odb || \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 
 # layout_check: constraints, macros and supplies of the globally placed
-# stage, with the shift SDC and then with the functional one
+# stage, with the shift SDC and then with the functional one. OpenSTA
+# judges the constraints a second time on the stage's netlist. laypnr
+# passes a rising edge through a clock gate whose SE is held at 1 by case
+# analysis and OpenSTA does not, so only OpenSTA shows the registers that
+# such a constraint leaves untimed for the chip's timer.
+STA ?= sta
+
 layout_check = for mode in shift func; do \
-	MULLAN_ODB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb MULLAN_LIBS='$(LAYOUT_LIBS)' \
-	MULLAN_SDC=$(MULLAN_ROOT)/constraints/mullan_rxe_$$mode.sdc MULLAN_ENDPOINTS=$$(test $$mode = func && echo 1 || echo 0) \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/ci_checks.tcl || exit 1; done
+	export MULLAN_ODB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb MULLAN_VERILOG=$(abspath $(FLOW_RESULTS))/3_3_place_gp.v \
+	  MULLAN_TOP=$(TOP) MULLAN_LIBS='$(LAYOUT_LIBS)' MULLAN_SDC=$(MULLAN_ROOT)/constraints/mullan_rxe_$$mode.sdc; \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/ci_checks.tcl || exit 1; \
+	$(STA) -no_splash -exit -threads $(THREADS) flow/ci_checks.tcl || exit 1; done
 
 # timing_report: slow-corner timing and congestion of the placed stage
 timing_report = mkdir -p $(FLOW_DIR)/timing/$(VARIANT) && \
