@@ -99,12 +99,6 @@ if {[catch {read_sdc [readable [setting MULLAN_SDC]]} message]} {
   stop "SDC: $message"
 }
 
-# The shift SDC's case analysis on test_mode is taken off again for this
-# measurement. Held at 1 it leaves the kit's clock gates only falling-edge
-# arcs in the timer, so most sinks would show no rising clock edge.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
@@ -154,7 +148,7 @@ proc clocks_at {pin} {
 # clock pins count, because the tree must balance them with the flops.
 # A sink that the clock reaches with no rising edge cannot be measured. The
 # kit's clock gate leaves only falling-edge arcs when case analysis holds
-# its SE pin at 1, so a shift SDC that sets test_mode shows this.
+# its SE or ENA pin at 1, so such an SDC fails here.
 set sinks {}
 set falling_only {}
 foreach pin [all_registers -clock_pins] {
