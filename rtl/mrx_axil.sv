@@ -93,6 +93,12 @@ module mrx_axil #(
   // AW and W are taken together. The readies rise for one cycle once both
   // valids have been seen, so every port input meets a register or a single
   // gate before one. They stay low while either domain is in reset.
+  //
+  // The readies alone are cleared asynchronously by ctl_rst, which rises as
+  // ctl_rst_n falls, so no transfer is taken at the edge that clears the
+  // domain. A ready that is high then falls between ctl_clk edges. The core
+  // reset reaches them only through accept_enable at a ctl_clk edge, since
+  // an access that it catches is still answered.
   logic        accept_enable;
   logic        write_ready;
   logic        write_take;
@@ -107,12 +113,18 @@ module mrx_axil #(
   assign accept_enable = ~ctl_rst & ~core_in_reset;
   assign write_take = write_ready & s_axil_awvalid & s_axil_wvalid;
 
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       write_ready <= 1'b0;
-      write_pending <= 1'b0;
     end else begin
       write_ready <= ~write_ready & ~write_pending & ~bvalid & accept_enable & s_axil_awvalid & s_axil_wvalid;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      write_pending <= 1'b0;
+    end else begin
       write_pending <= write_take;
     end
   end
@@ -144,12 +156,18 @@ module mrx_axil #(
 
   assign read_take = read_ready & s_axil_arvalid;
 
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(posedge ctl_clk or posedge ctl_rst) begin
     if (ctl_rst) begin
       read_ready <= 1'b0;
-      read_pending <= 1'b0;
     end else begin
       read_ready <= ~read_ready & ~read_pending & ~rvalid & accept_enable & s_axil_arvalid;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      read_pending <= 1'b0;
+    end else begin
       read_pending <= read_take;
     end
   end

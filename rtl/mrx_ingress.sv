@@ -224,8 +224,10 @@ module mrx_ingress #(
 
   assign skid_count_next = skid_count + (SkidPointer + 1)'(skid_push) - (SkidPointer + 1)'(skid_pop);
 
-  // Ready leaves room for the beat in the input register and one more.
-  always_ff @(posedge clk) begin
+  // Ready leaves room for the beat in the input register and one more. Its
+  // clear is asynchronous, so that ready is already low at the first edge
+  // of the reset and no beat is taken there.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s_axis_tready <= 1'b0;
     end else begin

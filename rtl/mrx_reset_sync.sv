@@ -1,12 +1,12 @@
 // ============================================================================
 // mrx_reset_sync.sv
-// Two-flop reset synchroniser, active-high output
+// Reset synchroniser, asynchronous assertion, active-high output
 // ============================================================================
 
-// The flops carry the active-low pin level so that the first one samples the
-// pin with no logic in front of it. They have no reset of their own, because
-// the kit's scan flops have none: assertion reaches reset_out after two
-// edges, which the minimum reset length covers.
+// Both flops are cleared by the pin itself, so reset_out rises as the pin
+// falls and falls two clk edges after the pin rises. They are the kit's
+// flop with an asynchronous clear, which has no scan twin, and stay out of
+// the scan chains.
 
 module mrx_reset_sync (
   input  logic clk,
@@ -17,9 +17,14 @@ module mrx_reset_sync (
   logic first_n;
   logic second_n;
 
-  always_ff @(posedge clk) begin
-    first_n <= reset_n_in;
-    second_n <= first_n;
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      first_n <= 1'b0;
+      second_n <= 1'b0;
+    end else begin
+      first_n <= 1'b1;
+      second_n <= first_n;
+    end
   end
 
   assign reset_out = ~second_n;
