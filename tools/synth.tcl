@@ -20,7 +20,9 @@ foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* *_ASAP7_75t_R}
+# DFFASRHQNx1, the kit's one flop with an asynchronous clear, stays open
+# for the reset synchronisers and the readies, which alone need one.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* *_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ----------------------------------------------------------------------------
