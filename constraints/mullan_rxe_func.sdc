@@ -83,8 +83,10 @@ set_output_delay {*}$core_edge -min 0   [get_ports scan_out[*]]
 # Resets
 # ----------------------------------------------------------------------------
 
-# rst_n and ctl_rst_n are asserted at any time and meet only the first
-# stage of their synchronisers. Their paths are bounded in length instead
-# of being timed to a clock, and have no hold check.
+# rst_n and ctl_rst_n are asserted at any time and reach only the clear
+# pins of their synchronisers' two flops. Their paths are bounded in length
+# instead of being timed to a clock, and have no removal check. The readies
+# that the synchronised resets clear keep the recovery and removal checks
+# of their clear pins, timed to clk and ctl_clk like any register path.
 set_max_delay 300 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
