@@ -34,10 +34,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets its own list after this file, so ours overrides it.
-# DFFHQx4 has no scan twin, and latches, falling-edge and asynchronous
-# flops have no place in the design. RVT stays barred until power recovery
-# after closure.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+# DFFHQx4 has no scan twin, and latches and falling-edge flops have no
+# place in the design. DFFASRHQNx1 stays open for the reset synchronisers
+# and the readies, the only registers with an asynchronous clear. RVT stays
+# barred until power recovery after closure.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* \
                                  *_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

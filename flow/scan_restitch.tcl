@@ -8,8 +8,7 @@
 # pads many such paths. Each chain keeps its flops, but they are reordered
 # so that the flops of one leaf net follow each other. The leaf nets follow
 # the tree depth first, so that a chain leaves a branch only when it holds
-# no more of the branch's flops. A synchroniser's first stage keeps its own
-# second stage behind it.
+# no more of the branch's flops.
 #
 # The order of the leaves matters because of the early and late derates.
 # Hold sees the launch clock early and the capture clock late, and only the
@@ -143,33 +142,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
-# Synchroniser pairs
-# ----------------------------------------------------------------------------
-
-# A first stage is a flop whose D is driven, through buffers, by a reset
-# port, and its chain successor is then its second stage.
-proc from_reset_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in {rst_n ctl_rst_n}} {
-        return 1
-      }
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-      return 0
-    }
-    set net [[$source findITerm A] getNet]
-  }
-  return 0
-}
-
-# ----------------------------------------------------------------------------
 # New order
 # ----------------------------------------------------------------------------
 
@@ -179,25 +151,15 @@ set boundaries_after 0
 set cells_before 0
 set cells_after 0
 foreach order $chains {
-  set units {}
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    set flop [lindex $order $index]
-    if {[from_reset_port [[$flop findITerm D] getNet]]} {
-      lappend units [list $flop [lindex $order [incr index]]]
-    } else {
-      lappend units [list $flop]
-    }
-  }
-
   set groups [dict create]
   set leaves {}
-  foreach unit $units {
-    set leaf [clock_net [lindex $unit 0]]
+  foreach flop $order {
+    set leaf [clock_net $flop]
     if {![dict exists $groups $leaf]} {
       lappend leaves $leaf
       dict set groups $leaf {}
     }
-    dict lappend groups $leaf {*}$unit
+    dict lappend groups $leaf $flop
   }
   # Each tree cell ranks by the first of its leaves that the old chain
   # reached. A leaf sorts by the ranks of the cells on its path, so every

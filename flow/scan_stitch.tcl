@@ -9,40 +9,10 @@ set chain_count 16
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------------
-# Tracing
+# Nets
 # ----------------------------------------------------------------------------
 
-# The driver of a net, seen through buffers and inverters: a port name, or
-# the instance that drives it.
-proc driver_of {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq ""} {
-      return {}
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-      return [list inst $source]
-    }
-    set net NULL
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return {}
-}
-
+# The output net of a pin, made when the pin has none
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -54,39 +24,17 @@ proc output_net {inst pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Flops and synchronisers
+# Flops
 # ----------------------------------------------------------------------------
 
+# The reset synchronisers and the readies are not scan flops, so no chain
+# passes through a synchroniser.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
-
-# A chain that passed through a synchroniser anywhere but from its first
-# stage straight to its second would break the synchroniser, so each
-# first stage is followed by its own second stage.
-set first_stages {}
-set second_of {}
-foreach flop $flops {
-  set source [driver_of [[$flop findITerm D] getNet]]
-  if {[lindex $source 0] eq "port" && [lindex $source 1] in {rst_n ctl_rst_n}} {
-    lappend first_stages $flop
-  }
-}
-foreach flop $flops {
-  set source [driver_of [[$flop findITerm D] getNet]]
-  if {[lindex $source 0] eq "inst" && [lindex $source 1] in $first_stages} {
-    dict set second_of [lindex $source 1] $flop
-  }
-}
-foreach first $first_stages {
-  if {![dict exists $second_of $first]} {
-    utl::error FLW 902 "synchroniser stage [$first getName] has no second stage"
-  }
-}
-set seconds [dict values $second_of]
 
 # ----------------------------------------------------------------------------
 # Order
@@ -97,9 +45,6 @@ set seconds [dict values $second_of]
 # half, so both ends lie near the scan pins on the south edge.
 set units {}
 foreach flop $flops {
-  if {$flop in $seconds} {
-    continue
-  }
   lassign [$flop getLocation] x y
   lappend units [list $x $y $flop]
 }
@@ -113,23 +58,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set goal [expr {($total * ($chain + 1)) / $chain_count}]
   set strip {}
   while {$start < [llength $units] && $assigned < $goal} {
-    set unit [lindex $units $start]
-    lappend strip $unit
-    incr assigned [expr {[dict exists $second_of [lindex $unit 2]] ? 2 : 1}]
+    lappend strip [lindex $units $start]
+    incr assigned
     incr start
   }
   set half [expr {[llength $strip] / 2}]
   set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set order {}
-  foreach unit [concat $west $east] {
-    set flop [lindex $unit 2]
-    lappend order $flop
-    if {[dict exists $second_of $flop]} {
-      lappend order [dict get $second_of $flop]
-    }
-  }
-  lappend chains $order
+  lappend chains [lmap unit [concat $west $east] {lindex $unit 2}]
 }
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,8 @@ set test_mode [[$block findBTerm test_mode] getNet]
 
 # The kit's scan flop has the pins of the plain one and SE and SI, which
 # the database does not swap in place, so each flop is made anew under
-# its own name. SI stays open until the chains are stitched.
+# its own name. SI stays open until the chains are stitched. The flops
+# with an asynchronous clear have no scan twin and stay out of the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -37,8 +38,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
-utl::report "Scan swap: $swapped flops, $plain plain flops left"
+set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+set cleared [llength [lsearch -all -glob $masters DFFASRHQNx1_*]]
+set plain [expr {[llength [lsearch -all -glob $masters DFF*]] - $cleared}]
+utl::report "Scan swap: $swapped flops, $cleared flops with a clear kept, $plain plain flops left"
 if {$plain > 0} {
   utl::error FLW 901 "plain flops are left after the scan swap"
 }

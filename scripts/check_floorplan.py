@@ -28,6 +28,8 @@ SIDES = [("south_west", re.compile(r"^(clk|ctl_phase)$")),
          ("south", re.compile(r"^(s_axil_|irq$|rst_n$|ctl_rst_n$|test_mode$|scan_)"))]
 CORNER_UM = 10.0
 PASSING = re.compile(r"^(BUF|INV|HB)")
+RESET_FLOP = re.compile(r"^DFFASRHQNx1_")
+RESET_PINS = ("rst_n", "ctl_rst_n")
 
 
 # ----------------------------------------------------------------------------
@@ -220,8 +222,11 @@ def check_chains(report, layout):
         for instance, pin in terminals:
             loads[(instance, pin)] = net
     flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
-    plain = [name for name, part in components.items() if re.match(r"DFF|DHL|DLL", part["master"])]
-    report.check("scan flops only", not plain, f"{len(flops)} scan flops, {len(plain)} others")
+    cleared = {name for name, part in components.items() if RESET_FLOP.match(part["master"])}
+    plain = [name for name, part in components.items()
+             if re.match(r"DFF|DHL|DLL", part["master"]) and name not in cleared]
+    report.check("scan flops only, but for the asynchronous clears", not plain,
+                 f"{len(flops)} scan flops, {len(cleared)} with a clear, {len(plain)} others")
 
     def next_step(net, depth=0):
         """The flop whose SI the net reaches, or the scan output, through buffers."""
@@ -237,28 +242,27 @@ def check_chains(report, layout):
                     return found
         return None
 
-    def from_reset(net, depth=0):
-        """Whether a net comes from a reset pin, through buffers."""
+    def reached_by(net, depth=0):
+        """The pins that a net reaches through buffers."""
+        reached = []
         for instance, pin in nets.get(net, []):
-            if instance == "PIN" and pin in ("rst_n", "ctl_rst_n"):
-                return True
-            if instance != "PIN" and pin == "Y" and depth < 6 and PASSING.match(components[instance]["master"]):
-                return from_reset(loads.get((instance, "A")), depth + 1)
-        return False
+            if instance == "PIN" or (pin == "Y" and PASSING.match(components[instance]["master"])):
+                continue
+            if pin == "A" and depth < 6 and PASSING.match(components[instance]["master"]):
+                reached += reached_by(loads.get((instance, "Y")), depth + 1)
+            else:
+                reached.append((instance, pin))
+        return reached
 
-    first_stages = {flop for flop in flops if from_reset(loads.get((flop, "D")))}
-    seen, lengths, broken, ends = set(), [], [], []
+    seen, lengths, broken = set(), [], []
     for chain in range(CHAINS):
         start = layout["pins"].get(f"scan_in[{chain}]")
         step = next_step(start["net"]) if start else None
-        length, last = 0, None
+        length = 0
         while step and step[0] == "flop" and step[1] not in seen:
             seen.add(step[1])
             length += 1
-            last = step[1]
             step = next_step(loads.get((step[1], "QN")))
-        if last in first_stages:
-            ends.append(f"{chain} ({last})")
         if not step or step != ("end", f"scan_out[{chain}]"):
             broken.append(f"{chain} ({length} flops, ends {step})")
         lengths.append(length)
@@ -266,8 +270,16 @@ def check_chains(report, layout):
                  f"lengths {min(lengths)} to {max(lengths)}, {len(seen)} of {len(flops)} flops"
                  + (", broken: " + "; ".join(broken[:4]) if broken else ""))
     report.check("chains balanced", max(lengths) - min(lengths) <= 2, f"{min(lengths)} to {max(lengths)}")
-    report.check("no chain ends on a synchroniser's first stage", not ends and len(first_stages) > 0,
-                 f"{len(first_stages)} first stages" + (", chains ending on one: " + " ".join(ends) if ends else ""))
+
+    # Each reset pin clears the two flops of its synchroniser and nothing else.
+    stages = {name: reached_by(layout["pins"][name]["net"]) if name in layout["pins"] else [] for name in RESET_PINS}
+    synchronisers = all(len(reached) == 2 and all(pin == "RESETN" and instance in cleared for instance, pin in reached)
+                        for reached in stages.values())
+    wrong = [f"{instance}/{pin}" for reached in stages.values() for instance, pin in reached
+             if pin != "RESETN" or instance not in cleared]
+    report.check("reset pins reach only their synchronisers", synchronisers,
+                 ", ".join(f"{name} clears {len(reached)} pins" for name, reached in stages.items())
+                 + (", others: " + " ".join(wrong[:4]) if wrong else ""))
 
 
 # ----------------------------------------------------------------------------
