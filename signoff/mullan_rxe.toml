@@ -147,10 +147,10 @@ reason = "scan flops, the sixteen chains and the clock gates' test enables are a
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
-reason = "resets asserted asynchronously at the pins, each through a two-stage synchroniser in its own domain"
+reason = "resets asserted asynchronously at the pins, which clear only the two flops of their synchronisers, and released through those two stages in their own domain"
 
 # Shift mode has no entry. Sign-off does not search a mode that only
 # shifts the scan chains, so an entry there matches nothing and fails.
