@@ -100,11 +100,17 @@ for flop in sorted(scan_flops - seen - spares):
     problems.append(f"scan flop {flop} is in no chain")
 for flop in sorted(spares & seen):
     problems.append(f"scan flop {flop} is in a chain with its clock tied low")
-plain = sorted(name for name, master in masters.items() if re.match(r"^DFF|^DHL|^DLL", master))
+# The reset synchronisers and the readies are the only flops with an
+# asynchronous clear, which has no scan twin, so they stand outside the chains.
+cleared = sorted(name for name, master in masters.items() if master.startswith("DFFASRHQNx1"))
+plain = sorted(name for name, master in masters.items()
+               if re.match(r"^DFF|^DHL|^DLL", master) and name not in cleared)
 for flop in plain:
     problems.append(f"{flop} is a {masters[flop]} outside the chains")
 if spares:
     print(f"note  {len(spares)} spare scan flops with clock, scan enable and scan input tied low, outside the chains")
+if cleared:
+    print(f"note  {len(cleared)} flops with an asynchronous clear, outside the chains")
 if problems:
     for problem in problems[:20]:
         print(f"FAIL  {problem}")
