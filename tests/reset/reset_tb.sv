@@ -180,7 +180,12 @@ module reset_tb;
   // The levels are taken 50 ps before each rising edge of clk. A reset pin
   // moves at least 100 ps after an edge and at most 850 ps after it, so a
   // pin seen low here is low at the edge, and a ready that falls with the pin
-  // is seen low.
+  // is seen low. The response is taken with its handshake, since the edge
+  // that makes it can also change it.
+  //
+  // The control domain sees a core reset at its next ctl_clk edge, so a
+  // transfer may still be taken at the first master edge after rst_n falls.
+  // It is answered as at any other time.
   bit      judging;
   bit      edge_aw;
   bit      edge_w;
@@ -188,8 +193,14 @@ module reset_tb;
   bit      edge_ar;
   bit      edge_r;
   bit      edge_beat;
+  logic [1:0]  edge_bresp;
+  logic [1:0]  edge_rresp;
+  logic [31:0] edge_rdata;
   realtime edge_time;
+  realtime core_fall_time;
   int      beats_accepted;
+
+  always @(negedge rst_n) core_fall_time = $realtime;
 
   always begin
     @(negedge clk);
@@ -205,10 +216,13 @@ module reset_tb;
       edge_ar = s_axil_arvalid && s_axil_arready;
       edge_b = s_axil_bvalid && s_axil_bready;
       edge_r = s_axil_rvalid && s_axil_rready;
+      edge_bresp = s_axil_bresp;
+      edge_rresp = s_axil_rresp;
+      edge_rdata = s_axil_rdata;
       if (judging && !ctl_rst_n && (edge_aw || edge_w || edge_ar))
         fail($sformatf("AXI4-Lite handshake (aw %0d, w %0d, ar %0d) while ctl_rst_n is low",
                        edge_aw, edge_w, edge_ar));
-      if (judging && !rst_n && (edge_aw || edge_w || edge_ar))
+      if (judging && !rst_n && edge_time - core_fall_time > 2.0 * period_ns && (edge_aw || edge_w || edge_ar))
         fail($sformatf("AXI4-Lite handshake (aw %0d, w %0d, ar %0d) while rst_n is low",
                        edge_aw, edge_w, edge_ar));
     end
@@ -295,7 +309,7 @@ module reset_tb;
       if (pins_high()) edges++;
       if (edge_b) begin
         result.answered = 1;
-        result.response = s_axil_bresp;
+        result.response = edge_bresp;
       end
     end
     s_axil_bready = 0;
@@ -326,8 +340,8 @@ module reset_tb;
       if (pins_high()) edges++;
       if (edge_r) begin
         result.answered = 1;
-        result.response = s_axil_rresp;
-        result.data = s_axil_rdata;
+        result.response = edge_rresp;
+        result.data = edge_rdata;
       end
     end
     s_axil_rready = 0;
