@@ -65,10 +65,28 @@ regress: sim-build reset-build
 # The twelve runs of the sign-off bench list and the regression cases at
 # ROUND_UNITS = 2. The case two_units reads CONFIG, so it fails in a build
 # that the override does not reach.
+#
+# Two round units miss the throughput limit, which the bench judges for three
+# (Mullan-RXE specification, section 4.4). The runs listed here are listed
+# misses: each still runs and prints its failure, and the target fails only if
+# such a run passes or has an error other than the rate.
+TWO_UNITS_RATE_MISSES := workload small
+TWO_UNITS_RATE_ERROR  := cycles per block, above the limit of
+
 sim-two-units: sim-two-build
 	@status=0; \
 	for run in $(SIM_RUNS); do \
-	  $(call sim_with,$(SIM_TWO_DIR),$$run,+test=$$run $$(test $$run = random && echo +seed=1)) || status=1; \
+	  if $(call sim_with,$(SIM_TWO_DIR),$$run,+test=$$run $$(test $$run = random && echo +seed=1)); then \
+	    case " $(TWO_UNITS_RATE_MISSES) " in *" $$run "*) echo "              listed rate miss now passes"; status=1;; esac; \
+	  else \
+	    case " $(TWO_UNITS_RATE_MISSES) " in \
+	      *" $$run "*) \
+	        rate=$$(grep -c '^ERROR.*$(TWO_UNITS_RATE_ERROR)' $(SIM_TWO_DIR)/$$run.log); \
+	        other=$$(grep '^ERROR' $(SIM_TWO_DIR)/$$run.log | grep -vc '$(TWO_UNITS_RATE_ERROR)'); \
+	        if [ "$$rate" -ge 1 ] && [ "$$other" -eq 0 ]; then echo "              listed miss: rate only"; else status=1; fi;; \
+	      *) status=1;; \
+	    esac; \
+	  fi; \
 	done; \
 	for run in $(REGRESS_RUNS) two_units; do \
 	  $(call sim_with,$(SIM_TWO_DIR),$$run,+test=$$run +cases=$(REGRESS_DIR)) || status=1; \
