@@ -100,7 +100,8 @@ master's clock, and low in the others. The block registers ``ctl_phase`` and
 opens its clock gate in the following cycle, so every rising edge of
 ``ctl_clk`` coincides with a rising edge of the master's clock. No reset
 stops ``ctl_clk`` or changes its phase. All AXI4-Lite outputs change only
-at those edges.
+at those edges, except the readies, which a control reset clears at its
+assertion (section 3.3).
 
 3.3 Resets
 ----------
@@ -108,18 +109,23 @@ at those edges.
 Both resets may fall at any time. Each is asserted asynchronously at its
 pin, which clears the reset's two-stage synchroniser, so the domain is in
 reset from the pin's fall. The reset is released through the two stages in
-its own clock domain. The readies that a reset holds low
-(``s_axis_tready`` for the core reset, and ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` for either reset) are registers
-cleared asynchronously by the synchronised reset. Each is low from the
-reset's assertion until the reset ends, so no port accepts a transfer at any
+its own clock domain. ``s_axis_tready`` is a register cleared
+asynchronously by the core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are registers cleared
+asynchronously by the control reset. Each is low from that reset's
+assertion until the reset ends, so its port accepts no transfer at any
 clock edge after the fall. Every other register takes the synchronous
 reset at the first rising edge of its clock after the fall, or at the
 second if the fall comes too close before the first. From that edge on
 ``m_axis_tvalid`` is low in a core reset, and ``s_axil_bvalid`` and
 ``s_axil_rvalid`` are low in a control reset. A beat or transfer accepted
-before the fall is a transfer in progress, which the reset may drop. The
-effects of each reset are listed below.
+before the fall is a transfer in progress, which the reset may drop.
+
+The control domain sees a core reset at the first ``ctl_clk`` edge after
+``rst_n`` falls. The AXI4-Lite readies fall at that edge and stay low until
+the core is out of reset, and a transfer accepted up to that edge is
+answered as at any other time. The effects of each reset are listed
+below.
 
 .. table:: Resets
 

@@ -498,17 +498,18 @@ its phase.
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are
 asserted asynchronously at the pins and released through a two-stage
 synchroniser in their own domain. The pin clears both stages of its
-synchroniser, so the domain is in reset from the pin's fall. The ready outputs
-that a reset holds low (``s_axis_tready`` for the core reset, and
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` for either reset)
-are registers cleared asynchronously by the synchronised reset, so each is low
-from the fall until the reset ends. The synchronisers' flip-flops and these
+synchroniser, so the domain is in reset from the pin's fall. ``s_axis_tready`` is
+cleared asynchronously by the synchronised core reset, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` by the synchronised control reset, so
+each is low from that reset's fall until it ends. The synchronisers' flip-flops and these
 readies are the only asynchronous flip-flops. Every other flip-flop takes a
 synchronous reset from the synchroniser output, because the kit's scan
 flip-flops have no asynchronous one. It takes the reset at the first rising
 edge of its clock after the fall, or at the second when the fall comes too
 close before the first. The control domain samples the core reset as a timed
-signal at a ``ctl_clk`` edge. No port accepts a transfer while the logic behind
+signal at a ``ctl_clk`` edge, so the AXI4-Lite readies fall at the first
+``ctl_clk`` edge after ``rst_n`` falls, and a transfer accepted up to that edge
+is answered. No port accepts a transfer while the logic behind
 it is in reset.
 
 A core reset alone clears the stream pipeline, the command execution and the
@@ -555,10 +556,14 @@ clocks, with 2 cycles of margin on the core reset.
 =======
 
 The block has two modes. In ``func`` the clocks ``clk`` and ``ctl_clk`` run
-and ``test_mode`` and ``scan_en`` are 0. In ``shift`` the constraints set
-``scan_en`` and ``test_mode`` to 1 by case analysis, ``scan_clk`` enters on
-port ``clk`` and ``test_mode`` holds every ICG open, the ``ctl_clk`` gate
-included, so every register shifts on ``scan_clk``. Sixteen chains run from
+and ``test_mode`` and ``scan_en`` are 0. In ``shift`` ``scan_en`` and
+``test_mode`` are 1, ``scan_clk`` enters on port ``clk`` and ``test_mode`` holds
+every ICG open, the ``ctl_clk`` gate included, so every register shifts on
+``scan_clk``. The constraints set ``scan_en`` to 1 by case analysis and leave
+``test_mode`` an input with the mode's port delays, because the timer passes
+no rising edge through an ICG whose test enable is held at 1 and would leave
+the registers behind the gates untimed. The gates then pass ``scan_clk``, and
+the paths from ``test_mode`` to their test enables are timed as well. Sixteen chains run from
 ``scan_in[15:0]`` to ``scan_out[15:0]``. The asynchronous flip-flops of
 section 7.1, those of the reset synchronisers and the readies, are on no
 chain.
@@ -710,16 +715,17 @@ CONFIRM is applied only to its own candidate, with no confirm pending. When it
 takes effect, the record sequence field becomes RSEQ plus the count, and each
 further header adds one. Decryption starts at the next header, so the first
 decrypted record has the sequence number RSEQ plus its count. The PDU position
-is sought at PDU_SEQ. If the first decrypted byte has a later TCP sequence
+is sought at PDU_SEQ. If the first content byte has a later TCP sequence
 number than PDU_SEQ, the position stays unknown and pdu_stale is set, so the
 position is never taken from a sequence number that has passed.
 
 9.6 Reset of one domain
 -----------------------
 
-The ready outputs behind a domain are low from the fall of its reset until
-the domain is out of reset, so no transfer is accepted at a clock edge after
-the fall (section 7.1).
+The ready outputs of a domain are low from the fall of its reset until the
+domain is out of reset, so no transfer is accepted at a clock edge after the
+fall. In a core reset the AXI4-Lite readies fall at the first ``ctl_clk``
+edge, and the control domain answers what it accepted (section 7.1).
 
 9.7 Cases of the second review
 ------------------------------
@@ -872,7 +878,7 @@ weakened rule gave a counterexample.
    ======================================================================== ==========================================
    count the header of a reason-2 candidate as record 1                     first decrypted record one number high
    accept CONFIRM without comparing its TCP_SEQ to the candidate            stale confirm accepted for a new candidate
-   seek PDU_SEQ without the check at the first decrypted byte               engine seeks a passed PDU header
+   seek PDU_SEQ without the check at the first content byte                 engine seeks a passed PDU header
    decide forwarding when the read data is used                             write-back lands between read and use
    no forwarding                                                            second segment reads a stale context
    segment read before write-back on the macro port                         second segment reads a stale context
