@@ -103,7 +103,12 @@ foreach inst [list $entry $centre] {
 # OpenROAD's router has no layer range for one net, so the router's own
 # command for it comes from the hook that CLOCK_TRUNK_ROUTING_HOOK names.
 # It reads trunk_net and trunk_layers.
-create_ndr -name clock_trunk_rule -width *2 -spacing *2
+#
+# The trunk is three tracks wide. At double width its far end read up to
+# 80.6 ps at SS, over the SDC's clock-path limit of 80 ps, when the router
+# put most of the trunk's 2 kohm near the centre buffer. At triple width
+# the trunk's end is no longer the tree's worst pin at SS.
+create_ndr -name clock_trunk_rule -width *3 -spacing *2
 assign_ndr -ndr clock_trunk_rule -net [$trunk_wire getName]
 set trunk_net [$trunk_wire getName]
 if {[info exists ::env(CLOCK_TRUNK_ROUTING_HOOK)] && $::env(CLOCK_TRUNK_ROUTING_HOOK) ne ""} {
