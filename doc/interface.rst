@@ -369,8 +369,9 @@ status fields are given below.
 
 A digest's status is given on the data beat that holds its last byte.
 
-The type and version bytes of a record header are checked as they arrive,
-so a header can be found implausible at any of its five bytes. When a
+The type and version bytes of a record header are checked as they arrive
+and its length at the fifth byte, so a header is found implausible at its
+first, second, third or fifth byte. When a
 header of a connection in DECRYPT (the header that starts decryption after
 a CONFIRM included) is found implausible at a byte in a later segment than
 its first byte, the 1 to 4 bytes of it that came in the connection's
