@@ -22,10 +22,10 @@ structure and budgets in "Mullan-RXE specification". The chip team places,
 powers, clocks and times the block from the hand-off views of section 8 and
 from these notes.
 
-These notes are for release 1.4 of the block. Release 1.4 is an RTL change
-for power that no port sees, placed and routed anew in the outline, pins
-and grid of releases 1.2 and 1.3 (section 11). The figures come from
-layout run 025, release 1.4's second build.
+These notes are for release 1.5 of the block. Release 1.5 mends four
+faults of release 1.4's RTL and its shift-mode constraints, and is placed
+and routed anew in the outline, pins and grid of releases 1.2 to 1.4
+(section 11). The figures come from layout run 026.
 
 Every table that gives figures of the layout is written by ``make
 integration-tables`` from the files of one layout run and its sign-off, and
@@ -122,12 +122,17 @@ inside the block, so they need no sequencing against each other or against the
 clocks. Each must be asserted for at least 8 ``clk`` cycles (4 ``ctl_clk``
 cycles) with ``clk`` running.
 
-While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and the core then takes about 260 cycles to mark all connections OFF. The
-TCP engine sees ``s_axis_tready`` high again within 300 ``clk`` cycles after
-``rst_n`` is released. While either domain is in reset the AXI4-Lite ready
-outputs are low, and the port accepts transfers again within 8 ``ctl_clk``
-cycles after both are released.
+``s_axis_tready`` falls as ``rst_n`` falls, and the AXI4-Lite readies as
+``ctl_rst_n`` falls, so no transfer is accepted at a clock edge after the
+fall; ``m_axis_tvalid`` is low from the first ``clk`` edge after it. The
+core then takes about 260 cycles to mark all connections OFF, and the TCP
+engine sees ``s_axis_tready`` high again within 300 ``clk`` cycles after
+``rst_n`` is released. In a core reset the AXI4-Lite readies fall at the
+first ``ctl_clk`` edge and stay low until the core is out of reset. The
+port accepts transfers again within 8 ``ctl_clk`` cycles after both domains
+are released. The reset pins reach only the clear pins of the two
+synchronisers, whose flip-flops are the kit's ``DFFASRHQNx1``; the paths
+from the pins are bounded to 300 ps in both SDCs.
 
 5 Placement on the die
 ======================
@@ -185,9 +190,9 @@ follows.
 5.3 Spare cells
 ---------------
 
-Release 1.4, like release 1.3, is a new layout and holds no spare cells.
-Release 1.2's 2,808 spares belonged to the layout of releases 1.1 and 1.2,
-into which the functional ECOs placed them. A later fix to release 1.4
+Release 1.5, like releases 1.3 and 1.4, is a new layout and holds no spare
+cells. Release 1.2's 2,808 spares belonged to the layout of releases 1.1
+and 1.2, into which the functional ECOs placed them. A later fix to release 1.5
 needs a functional ECO on its routed layout (``make eco-functional``, which can add the same
 spare clusters) or a new layout.
 
@@ -279,7 +284,7 @@ on the chip's tracks, because at an arbitrary offset its M4 pins leave the
 tracks and lose their access points.
 
 The abstract, the Liberty files of the three corners, the netlist and the
-SDC of both modes of release 1.4 are committed in ``views/`` with their
+SDC of both modes of release 1.5 are committed in ``views/`` with their
 generator (``make views`` and ``make views-commit``), and sign-off's
 ``rebuilt`` check finds them equal to the views built from the signed-off
 layout. The GDS (about 110 MB) and the SPEF (about 139 MB a corner) are
@@ -366,20 +371,23 @@ figure in addition to its Liberty power (2.5 mW for a 256x128, 1.5 mW for a
 10.2 Known limits
 -----------------
 
-The limits below were found by the runs of releases 1.0 to 1.4 and are
+The limits below were found by the runs of releases 1.0 to 1.5 and are
 not in the generated table, which lists only sign-off's items.
 
-- The setup slack inside the block is 12.3 ps at SS and the hold
-  slack 9.4 ps at FF (run 025). Timing the block flat inside the chip
-  can read hold a few picoseconds worse than the block alone.
-- The clock slew is held to 80 ps at SS at every pin of the tree (76.2 ps
-  at a buffer below the trunk, run 025) and sign-off's 60 ps at TT at the
-  sinks.
+- The setup slack inside the block is 8.1 ps at SS and the hold slack
+  8.2 ps at FF (run 026). Timing the block flat inside the chip can read
+  hold a few picoseconds worse than the block alone.
+- The clock slew is held to 80 ps at SS at every pin of the tree (77.0 ps
+  at a leaf buffer, run 026) and sign-off's 60 ps at TT at the sinks.
 - The input hold figures of the Liberty views assume the port driver of
   section 2.1. With ``BUFx2_ASAP7_75t_L`` the read-back of the views gives
-  35.6 ps of hold at the ingress inputs at SS and 15.1 ps at FF (run 025;
-  run 024: 29.2 and 13.4 ps; release 1.3: 73.2 and 31.4 ps), since the
-  new layout pads fewer input paths. An input driven by a faster cell must be checked at the top.
+  20.3 ps of hold at the ingress inputs at SS and 10.9 ps at FF (run 026;
+  release 1.4: 35.6 and 15.1 ps), since the new layout pads fewer input
+  paths. An input driven by a faster cell must be checked at the top.
+- In shift mode the hand-off SDC leaves ``test_mode`` to its port delays
+  rather than holding it at 1, because the timer passes no clock edge
+  through a gate whose test enable is held at 1; the chip's shift-mode
+  timing must do the same to time the registers behind the gates.
 - The layout reaches 23 nm past the north and south edges of the outline
   (edge rails and pin wires), inside the halo of section 5.2.
 - Every figure on the SRAM macros is an estimate (section 10.1).
@@ -388,7 +396,40 @@ not in the generated table, which lists only sign-off's items.
    :start-after: .. begin limits
    :end-before: .. end limits
 
-11 Changes from release 1.3 to 1.4
+11 Changes from release 1.4 to 1.5
+==================================
+
+Release 1.5 mends four faults of release 1.4's RTL and its shift-mode
+constraints ("Mullan-RXE interface", sections 3.3 and 5.5), and is placed
+and routed anew in the outline, floorplan, pins and power grid of
+releases 1.2 to 1.4. The abstract LEF is byte for byte theirs, which
+sign-off's ``rebuilt`` check holds. The changes that reach the chip are
+listed below.
+
+.. table:: Release 1.5 against release 1.4
+
+   ================================ =================================================================
+   item                             release 1.5
+   ================================ =================================================================
+   outline, pins, supply pins       unchanged (abstract LEF)
+   resets                           asserted asynchronously: the readies fall with the reset pin
+                                    (section 4), where they fell at the third edge after it
+   egress                           the 1 to 4 bytes of an implausible record header held from an
+                                    earlier segment leave as one raw beat of their own, where they
+                                    were lost; a record before an empty record passes its tag
+   shift-mode SDC                   ``test_mode`` left to its port delays (section 10.2)
+   clock tree                       new; the trunk is three tracks wide; insertion delay per corner
+                                    in section 3.2
+   scan chains                      16 chains of 889 and 890 flops (14,234 flops); the seven flops
+                                    with an asynchronous clear are on no chain
+   timing views                     new Liberty files at SS, TT and FF, a new netlist and SDC of
+                                    both modes
+   power                            section 7; the drop map is new (section 6.2)
+   spare cells                      none (section 5.3)
+   ================================ =================================================================
+
+
+12 Changes from release 1.3 to 1.4
 ==================================
 
 Release 1.4 changes the RTL for power, without a change at the ports
@@ -423,7 +464,7 @@ are listed below.
    ================================ =================================================================
 
 
-12 Changes from release 1.2 to 1.3
+13 Changes from release 1.2 to 1.3
 ==================================
 
 Release 1.3 has release 1.2's RTL and function. It is placed and routed
@@ -453,7 +494,7 @@ side; the abstract LEF is byte for byte release 1.2's, which sign-off's
    spare cells                      none (section 5.3)
    ================================ =================================================================
 
-13 Changes from release 1.1 to 1.2
+14 Changes from release 1.1 to 1.2
 ==================================
 
 Release 1.2 mends three faults of the candidate reports (design review,
@@ -496,7 +537,7 @@ of CAND_INFO and the write that removes the head leaves no flag. Firmware
 that must not miss a candidate also READs the connections that it
 resynchronises ("Mullan-RXE interface", section 5.4).
 
-14 Changes from release 1.0 to 1.1
+15 Changes from release 1.0 to 1.1
 ==================================
 
 Release 1.1 was made by a functional ECO on the signed-off layout of

@@ -51,3 +51,7 @@ run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 025-tE,trial: clock tree (tC with -distance_between_buffers 150; the builder's figures as tC's),-91.7,-5761.7,not read,not read,not routed,22262
 025-tF,trial: clock tree (tC with BUFx16f among the builder's cells),-83.2,-4657.4,not read,not read,not routed,22276
 025,GDS and whole sign-off (release 1.4 second build; new tree and repair round at 310 ps),12.3,0.0,9.4,not read,0,22605
+026-t1,trial: route and repair round (faults 1 to 3 mended),8.3,0.0,7.8,not read,0,22615
+026-t2,trial: route and repair round (faults 1 to 4 mended; one clock pin over 80 ps at SS),8.0,0.0,8.4,not read,0,22597
+026-t2w,trial: route and repair round (t2 with the clock trunk three tracks wide),8.1,0.0,8.5,not read,0,22586
+026,GDS and whole sign-off (release 1.5; four RTL mends and the shift constraints; new layout with the trunk three tracks wide and repair round),8.1,0.0,8.2,not read,0,22586
