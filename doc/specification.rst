@@ -1277,10 +1277,12 @@ the band, and the tree builder balances the leaves below it. Insertion delay
 must stay within 350 ps for ``clk`` and 420 ps for ``ctl_clk``, with skew
 within 80 ps.
 
-The trunk is a ``BUFx12f`` beside the pin that drives about 160 um of wire
-at twice the width and spacing of M6 and M7 to a second ``BUFx12f`` at the
-centre of the band (118.6, 41.7 um); from release 1.4 the first is a
-``BUFx24`` and the second a ``BUFx16f`` (section 12.3). Every sink hangs below the second
+The trunk is a ``BUFx24`` beside the pin that drives about 160 um of wire
+at three times the width and twice the spacing of M6 and M7 to a
+``BUFx16f`` at the centre of the band (118.6, 41.7 um; section 12.3). At
+twice the width, the trunk's end read 80.6 ps at SS on the first layout
+of release 1.5, where the router put most of its 2.1 kohm near the centre
+buffer. Every sink hangs below the second
 buffer, the SRAM clock pins through their wrapper gates like the gated
 registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
 leaves aimed at a slew of 60 ps at SS up to release 1.2 (72 ps from
