@@ -1280,9 +1280,9 @@ within 80 ps.
 The trunk is a ``BUFx24`` beside the pin that drives about 160 um of wire
 at three times the width and twice the spacing of M6 and M7 to a
 ``BUFx16f`` at the centre of the band (118.6, 41.7 um; section 12.3). At
-twice the width, the trunk's end read 80.6 ps at SS on the first layout
-of release 1.5, where the router put most of its 2.1 kohm near the centre
-buffer. Every sink hangs below the second
+twice the width the trunk's end can exceed the clock-path limit of 80 ps at
+SS when the router puts most of its 2.1 kohm near the centre buffer
+(record 026). Every sink hangs below the second
 buffer, the SRAM clock pins through their wrapper gates like the gated
 registers. The tree below takes ``BUFx4f`` to ``BUFx12f`` by load, with its
 leaves aimed at a slew of 60 ps at SS up to release 1.2 (72 ps from
