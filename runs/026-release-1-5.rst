@@ -200,6 +200,11 @@ Sign-off gave **SIGNOFF OPEN**: 28 checks passed, and ``goals`` is open on
    register next states proved      14,198 of 14,249   14,208 of 14,251
    ================================ ================== ==================
 
+``make release`` ran in the same clone after the record commit
+``52e3ee5``, from 01:08:17 to 01:28:22, and ended SIGNOFF FAIL: 29 checks
+passed, ``record`` 25 of 25 against the committed figures, and ``goals``
+failed on ``cell_power_mw``, since the release bars allow nothing open.
+
 The hold in shift mode is now timed through the clock gates at every scan
 input; the worst hold at FF (+8.2 ps) is a shift-mode path from
 ``s_axis_tdata[6]``, which has the same slack in the functional mode
