@@ -42,7 +42,11 @@ that clears their domain, so its resets and random runs failed on release
   a fold is pending; the term is built for FOLDS > 3 only, and at three
   round units synthesis gives the same netlist with and without it. The
   last byte of a tag is placed at offset 15 by its class, so a second
-  record ending in the same beat no longer moves it.
+  record ending in the same beat no longer moves it. In the cycle of the
+  two completions the hash memory's write port gives a pending write
+  priority over the operation's own write-back of Y; a monitor in a scratch
+  build (not committed) over the twelve runs and the fault's cases at both
+  configurations found no write-back that carried other data and was lost.
 - Tracker (``mrx_record``): an implausible header decided in a later
   segment than its first byte sends the 1 to 4 bytes held from earlier
   segments as one raw beat of their own, ahead of the deciding segment's
