@@ -124,13 +124,15 @@ cycles) with ``clk`` running.
 
 ``s_axis_tready`` falls as ``rst_n`` falls, and the AXI4-Lite readies as
 ``ctl_rst_n`` falls, so no transfer is accepted at a clock edge after the
-fall; ``m_axis_tvalid`` is low from the first ``clk`` edge after it. The
+fall; ``m_axis_tvalid`` is low from the first ``clk`` edge after it, or from
+the second when the fall comes too close before the first. The
 core then takes about 260 cycles to mark all connections OFF, and the TCP
 engine sees ``s_axis_tready`` high again within 300 ``clk`` cycles after
 ``rst_n`` is released. In a core reset the AXI4-Lite readies fall at the
-first ``ctl_clk`` edge and stay low until the core is out of reset. The
-port accepts transfers again within 8 ``ctl_clk`` cycles after both domains
-are released. The reset pins reach only the clear pins of the two
+first ``ctl_clk`` edge after ``rst_n`` falls, or at the second when the fall
+comes too close before the first, and stay low until the core is out of
+reset. The port accepts transfers again within 8 ``ctl_clk`` cycles after
+both domains are released. The reset pins reach only the clear pins of the two
 synchronisers, whose flip-flops are the kit's ``DFFASRHQNx1``; the paths
 from the pins are bounded to 300 ps in both SDCs.
 

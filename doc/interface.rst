@@ -122,7 +122,8 @@ second if the fall comes too close before the first. From that edge on
 before the fall is a transfer in progress, which the reset may drop.
 
 The control domain sees a core reset at the first ``ctl_clk`` edge after
-``rst_n`` falls. The AXI4-Lite readies fall at that edge and stay low until
+``rst_n`` falls, or at the second when the fall comes too close before the
+first. The AXI4-Lite readies fall at that edge and stay low until
 the core is out of reset, and a transfer accepted up to that edge is
 answered as at any other time. The effects of each reset are listed
 below.

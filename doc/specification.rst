@@ -506,9 +506,10 @@ readies are the only asynchronous flip-flops. Every other flip-flop takes a
 synchronous reset from the synchroniser output, because the kit's scan
 flip-flops have no asynchronous one. It takes the reset at the first rising
 edge of its clock after the fall, or at the second when the fall comes too
-close before the first. The control domain samples the core reset as a timed
-signal at a ``ctl_clk`` edge, so the AXI4-Lite readies fall at the first
-``ctl_clk`` edge after ``rst_n`` falls, and a transfer accepted up to that edge
+close before the first. The control domain takes the core reset's
+assertion like a synchronously reset register, so the AXI4-Lite readies fall
+at the first ``ctl_clk`` edge after ``rst_n`` falls, or at the second when the
+fall comes too close before the first, and a transfer accepted up to that edge
 is answered. No port accepts a transfer while the logic behind
 it is in reset.
 
